@@ -161,6 +161,9 @@ completes with ``apb_pslverr`` and has no effect.
    0x040   TABLE_ADDR      rw     [8:0] index, [11:9] target, [15:12] lane mask
    0x044   TABLE_WRITE     wo     any write: write TABLE_DATA to target and index
    0x048   TABLE_READ      wo     any write: read target and index into TABLE_DATA
+   0x04C   TABLE_DATA8     rw     context word bits [287:256]
+   0x050   FLOW_WRITE      wo     any write: write the context word to flow TABLE_ADDR.index
+   0x054   FLOW_READ       wo     any write: read flow TABLE_ADDR.index into the context word
    ======= =============== ====== =====================================================
 
 The STATUS bits are defined as follows.
@@ -180,13 +183,19 @@ The STATUS bits are defined as follows.
 Clearing ``CONTROL.enable`` stops acceptance at the next packet boundary:
 a packet that has started is accepted to its end. The cluster then drains.
 
-``COMMAND.clear_all``, ``TABLE_WRITE`` and ``TABLE_READ`` are accepted only
+``COMMAND.clear_all``, ``TABLE_WRITE``, ``TABLE_READ``, ``FLOW_WRITE`` and
+``FLOW_READ`` are accepted only
 while ``STATUS.drained`` is set and ``table_busy`` and ``sweep`` are clear;
 otherwise the transfer completes with ``apb_pslverr`` and has no effect.
 ``clear_all`` starts the valid sweep. ``TABLE_WRITE`` broadcasts to every
 lane set in the lane mask. ``TABLE_READ`` reads from the lowest lane in the
 mask (lane 0 if the mask is zero) and overwrites TABLE_DATA0 to 7 with the
 entry, zero-extended.
+
+``FLOW_WRITE`` and ``FLOW_READ`` move one flow's stored context between
+the store and the context word, which is TABLE_DATA0 to 8 taken as bits
+[287:0] in the format of section 7.3. They serve migration of flow state
+and test. A flow written with ``valid`` clear starts afresh.
 
 ``FLOW_CLEAR`` is accepted at any time outside reset and sweep. It makes
 the named flow start afresh at its next packet (head state 0, offset 0,
@@ -238,7 +247,7 @@ with the same tables by broadcast, but each may differ.
    4      first        1       ignored          256-bit position mask
    5      loop         1       ignored          256-bit position mask
    6      accept       1       ignored          256-bit position mask
-   7      classifier   256     byte value       5-bit class in bits [4:0]
+   7      classifier   8       byte group       32 classes of 5 bits
    ====== ============ ======= ================ ==============================
 
 The header of a state has these fields.
@@ -256,6 +265,9 @@ The header of a state has these fields.
    [59:54]  split_index  seed mask used when split is set
    [63:60]  --           zero
    ======== ============ =================================================
+
+Classifier entry ``g`` holds the classes of byte values ``32*g`` to
+``32*g+31``, the class of byte value ``32*g+m`` in bits ``[5*m+4:5*m]``.
 
 List entry ``i`` (0 to 2,047) is bits ``[16*j+15:16*j]`` of list row
 ``i/4``, with ``j = i mod 4``. Its bits [8:0] give the next state and bit
