@@ -47,7 +47,11 @@ store ends (256 cycles of ``core_clk`` after release):
   classifier flops are cleared to zero by the reset, so tables must be
   loaded again after a core reset.
 * An APB transfer that arrives, or is in progress, during the reset or the
-  sweep completes at once with ``apb_pslverr`` high, and has no effect.
+  sweep completes at once with ``apb_pslverr`` high, and has no effect. A
+  transfer whose answer had already crossed to ``apb_clk`` before the
+  reset was seen there completes normally, because the two clocks are
+  asynchronous. A ``clear_all`` write is answered normally although it
+  starts the sweep.
 
 After the sweep the dispatcher discards beats until the next beat with
 ``in_sop`` high, because the upstream block was not reset and may resume in
@@ -137,10 +141,11 @@ The order of records of different flows is free.
 ============
 
 The register block is on ``core_clk`` and is reached from APB through a
-request/acknowledge bridge. A transfer takes about eight ``apb_clk``
-cycles. Every register is 32 bits wide. Reads of write-only registers, and
-of reserved bits, return zero. An address that is not in the table below
-completes with ``apb_pslverr`` and has no effect.
+request/acknowledge bridge. A transfer takes 6 ``apb_clk`` cycles, and a
+refused one 3. Every register is 32 bits wide. Reads of write-only
+registers, and of reserved bits, return zero. Writes to read-only
+registers are ignored without an error. An address that is not in the
+table below completes with ``apb_pslverr`` and has no effect.
 
 .. table:: Register map
 
@@ -187,7 +192,10 @@ a packet that has started is accepted to its end. The cluster then drains.
 ``FLOW_READ`` are accepted only
 while ``STATUS.drained`` is set and ``table_busy`` and ``sweep`` are clear;
 otherwise the transfer completes with ``apb_pslverr`` and has no effect.
-``clear_all`` starts the valid sweep. ``TABLE_WRITE`` broadcasts to every
+``clear_all`` starts the valid sweep; a COMMAND write with bit 0 clear does
+nothing. While ``table_busy`` is set, writes to TABLE_DATA0 to 8 and
+TABLE_ADDR complete with ``apb_pslverr`` and have no effect, so the request
+fields stay stable until the access ends. ``TABLE_WRITE`` broadcasts to every
 lane set in the lane mask. ``TABLE_READ`` reads from the lowest lane in the
 mask (lane 0 if the mask is zero) and overwrites TABLE_DATA0 to 7 with the
 entry, zero-extended.
@@ -407,7 +415,7 @@ inside the lane, and every output comes from a register. All ports are on
    save_data                 out   288     context or table word
    save_grant                in    1       one-cycle pulse: save taken
    record_valid              out   1       record pending
-   record_data               out   43      record without the lane field
+   record_data               out   43      record bits [40:0], context in [42:41]
    record_take               in    1       one-cycle pulse: record taken
    record_sent               in    1       one-cycle pulse: a record of this lane left on match_*
    record_sent_context       in    2       context of that record
