@@ -427,8 +427,12 @@ inside the lane, and every output comes from a register. All ports are on
 The dispatcher sends a beat to a lane context only when it holds a credit
 for it. Each context starts with 8 credits after reset. The lane returns a
 credit on ``beat_credit`` when the last byte of a beat has been scanned.
-``packet_done`` pulses when the last byte of a packet has been scanned,
-in the same cycle as, or before, the save that it may cause is requested.
+Both pulses are given when the last byte of the beat or packet is fetched
+for its step, about three cycles before the step ends. ``packet_done``
+always comes before the save that it may cause is requested. A beat with
+``beat_sop`` inside an open packet of the same context ends that packet at
+its last byte, and ``packet_done`` for it pulses when the new packet's first
+byte is fetched. ``beat_keep`` is never zero.
 
 7.2 Requests with grants
 ------------------------
@@ -438,7 +442,10 @@ register while their valid is high. The cluster takes the word and pulses
 the grant (``restore_request_grant``, ``save_grant``, ``record_take``) one
 cycle later. The lane drops or replaces the word in the cycle after it
 sees the pulse. The cluster therefore never grants one lane's request in
-two consecutive cycles.
+two consecutive cycles. The grant inputs are the one exception to
+registered inputs: each clears its valid flop through one gate, so that
+the valid is low in the cycle after the pulse. A lane offers at most one
+record every three cycles.
 
 7.3 Context words
 -----------------
@@ -466,7 +473,12 @@ zero.
 A word with ``restore_kind`` 1 writes ``restore_data`` to the entry given
 by ``restore_target`` and ``restore_index`` (section 5.1). A word with
 ``restore_kind`` 2 reads that entry and returns it on the save bus with
-``save_kind`` 1 within 8 cycles. Table access is offline: the cluster sends
+``save_kind`` 1 within 8 cycles (``save_valid`` rises three cycles after
+the restore word). Reach uses ``restore_index[4:0]``, seed ``[5:0]`` and the
+classifier ``[2:0]``, and ``restore_context`` is ignored for table words.
+Mask bits at and above ``NFA_POSITIONS`` read back as zero. A context load
+is staged one cycle after it arrives, and the context switches at its next
+pass through stage 3, at most four cycles later. Table access is offline: the cluster sends
 it only while it is drained.
 
 8. Scan
