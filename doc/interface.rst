@@ -209,7 +209,8 @@ and test. A flow written with ``valid`` clear starts afresh.
 the named flow start afresh at its next packet (head state 0, offset 0,
 empty active set). If the flow is in the store, its valid bit is cleared at
 once. If it is held in a lane context, the clear is applied to the stored
-copy when that context's save of the flow arrives, so the bytes already
+copy by the save that leaves no packet of the flow queued in that context
+(the protocol datasheet gives the exact rule), so the bytes already
 given to the lane are scanned with the old state and every later packet
 starts afresh. Two clears of one flow act as one.
 
@@ -348,11 +349,13 @@ store, and the ports of section 7 carry them.
 
 * At a packet's first beat the dispatcher looks the flow up in its
   residency table. A flow owned by a context is appended to that context
-  if its last queued packet is the same flow and the context has a free
-  beat. A flow owned by a context that is switching away from it waits
-  until the flow's save has been written to the store.
+  if its last queued packet is the same flow, no flow clear of it is
+  pending and the context has a free beat. Otherwise the packet waits
+  until the flow's save has been written to the store. A flow clear and
+  the first beat of its flow in one cycle are ordered with the clear
+  first.
 * A stored flow goes to the context, with a free beat and at most one
-  other flow queued, that will empty first. Its restore is requested at
+  other flow queued or not yet saved, that will empty first. Its restore is requested at
   once and staged in the lane, so that the context switches at the packet
   boundary without losing a turn.
 * A context saves its flow when it switches to another flow or runs out of
@@ -362,8 +365,10 @@ store, and the ports of section 7 carry them.
 * A context that has started a save of flow F requests F's restore again
   if a packet of F arrives for it later. That restore is issued only after
   the save has been written.
+* A context has at most one restore outstanding.
 * Restore latency, from the lane's request to the loaded context, is at
-  most 8 cycles when no other request holds the bank.
+  most 8 cycles when no other request holds the bank. One restore is
+  taken per cycle over both banks, because the restore bus is shared.
 
 The store keeps flows in two banks by flow bit 0, each served once per
 cycle by a round-robin arbiter over the four lanes. A save and a restore of
@@ -441,8 +446,8 @@ byte is fetched. ``beat_keep`` is never zero.
 register while their valid is high. The cluster takes the word and pulses
 the grant (``restore_request_grant``, ``save_grant``, ``record_take``) one
 cycle later. The lane drops or replaces the word in the cycle after it
-sees the pulse. The cluster therefore never grants one lane's request in
-two consecutive cycles. The grant inputs are the one exception to
+sees the pulse. A word taken in cycle t is therefore still on the port in
+cycles t+1 and t+2, and the cluster ignores the port in both. The grant inputs are the one exception to
 registered inputs: each clears its valid flop through one gate, so that
 the valid is low in the cycle after the pulse. A lane offers at most one
 record every three cycles.
