@@ -203,7 +203,9 @@ entry, zero-extended.
 ``FLOW_WRITE`` and ``FLOW_READ`` move one flow's stored context between
 the store and the context word, which is TABLE_DATA0 to 8 taken as bits
 [287:0] in the format of section 7.3. They serve migration of flow state
-and test. A flow written with ``valid`` clear starts afresh.
+and test. A flow written with ``valid`` clear starts afresh. A stored
+word whose ``valid`` bit is clear reads as all zeros, on ``FLOW_READ`` and
+on a restore alike.
 
 ``FLOW_CLEAR`` is accepted at any time outside reset and sweep. It makes
 the named flow start afresh at its next packet (head state 0, offset 0,
