@@ -153,11 +153,11 @@ table below completes with ``apb_pslverr`` and has no effect.
    offset  name            access function
    ======= =============== ====== =====================================================
    0x000   CONTROL         rw     [0] enable: accept packets on in_*
-   0x004   STATUS          ro     [0] running, [1] drained, [2] sweep, [3] table_busy
+   0x004   STATUS          ro     [0] running, [1] drained
    0x008   COMMAND         wo     [0] clear_all
    0x00C   FLOW_CLEAR      wo     [8:0] flow to clear
    0x010   PACKET_COUNT    ro     packets accepted on in_*, wraps at 2^32
-   0x014   BYTE_COUNT      ro     bytes accepted on in_*, wraps at 2^32
+   0x014   BYTE_COUNT      ro     bytes of beats accepted and not discarded, wraps at 2^32
    0x018   RECORD_COUNT    ro     records sent on match_*, wraps at 2^32
    0x01C   DROP_COUNT      ro     beats discarded outside a packet, wraps at 2^32
    0x020   TABLE_DATA0     rw     table word bits [31:0]
@@ -171,7 +171,8 @@ table below completes with ``apb_pslverr`` and has no effect.
    0x054   FLOW_READ       wo     any write: read flow TABLE_ADDR.index into the context word
    ======= =============== ====== =====================================================
 
-The STATUS bits are defined as follows.
+The four counters are cleared by a core reset. The STATUS bits are
+defined as follows.
 
 .. table:: STATUS bits
 
@@ -181,19 +182,21 @@ The STATUS bits are defined as follows.
    0     running    CONTROL.enable is set and no sweep is in progress
    1     drained    enable is clear, no beat is held anywhere, every lane
                     context is empty and saved, and no record is in flight
-   2     sweep      the valid sweep after reset or clear_all is in progress
-   3     table_busy a table write or read is in progress
    ===== ========== ============================================================
+
+The valid sweep and a table access in progress are not shown, because
+every transfer during a sweep is refused and a table access ends long
+before the next transfer can read STATUS.
 
 Clearing ``CONTROL.enable`` stops acceptance at the next packet boundary:
 a packet that has started is accepted to its end. The cluster then drains.
 
 ``COMMAND.clear_all``, ``TABLE_WRITE``, ``TABLE_READ``, ``FLOW_WRITE`` and
-``FLOW_READ`` are accepted only
-while ``STATUS.drained`` is set and ``table_busy`` and ``sweep`` are clear;
-otherwise the transfer completes with ``apb_pslverr`` and has no effect.
-``clear_all`` starts the valid sweep; a COMMAND write with bit 0 clear does
-nothing. While ``table_busy`` is set, writes to TABLE_DATA0 to 8 and
+``FLOW_READ`` are accepted only while ``STATUS.drained`` is set and no
+table access is in progress; otherwise the transfer completes with
+``apb_pslverr`` and has no effect. ``clear_all`` starts the valid sweep; a
+COMMAND write with bit 0 clear does nothing. While a table access is in
+progress, writes to TABLE_DATA0 to 8 and
 TABLE_ADDR complete with ``apb_pslverr`` and have no effect, so the request
 fields stay stable until the access ends. ``TABLE_WRITE`` broadcasts to every
 lane set in the lane mask. ``TABLE_READ`` reads from the lowest lane in the

@@ -116,7 +116,7 @@ module rxe_registers (
         read_value[0] = control_enable;
       end
       STATUS: begin
-        read_value[3:0] = {table_busy, status_sweep, drained, running};
+        read_value[1:0] = {drained, running};
       end
       PACKET_COUNT: begin
         read_value = packet_count;

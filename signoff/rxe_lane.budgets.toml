@@ -1,0 +1,23 @@
+# ============================================================================
+# rxe_lane.budgets.toml : lane port budgets at the cluster boundary
+# ============================================================================
+
+# Every lane port meets a register inside the lane within 20% of the period,
+# so the cluster side of each path gets the other 80% (0.94 of 1.176 ns).
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.94]
+output_ns = [0.0, 0.94]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+# Shift runs at 10 ns, and the cluster's scan paths get the same 40%
+# as its own scan ports.
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0

@@ -1,0 +1,1760 @@
+// ============================================================================
+// rxe_cluster_tb.sv : self-checking testbench of the match cluster
+// ============================================================================
+`timescale 1ns / 1ps
+
+module rxe_cluster_tb;
+  import rxe_bench_pkg::*;
+
+  // ==========================================================================
+  // Clocks, resets and ports
+  // ==========================================================================
+  real core_period_ns = 1.176;
+  real apb_period_ns  = 10.0;
+
+  logic core_clk   = 1'b0;
+  logic apb_clk    = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic apb_rst_n  = 1'b0;
+
+  logic         in_valid    = 1'b0;
+  logic         in_ready;
+  logic [127:0] in_data     = '0;
+  logic [15:0]  in_keep     = '0;
+  logic [8:0]   in_flow     = '0;
+  logic         in_sop      = 1'b0;
+  logic         in_eop      = 1'b0;
+  logic         match_valid;
+  logic         match_ready = 1'b0;
+  logic [63:0]  match_data;
+  logic         scan_en     = 1'b0;
+  logic         test_mode   = 1'b0;
+  logic [52:0]  scan_in     = '0;
+  logic [52:0]  scan_out;
+
+  rxe_apb_if apb (.clk(apb_clk));
+
+  assign apb.rst_n = apb_rst_n;
+
+  initial begin
+    apb.psel    = 1'b0;
+    apb.penable = 1'b0;
+    apb.pwrite  = 1'b0;
+    apb.paddr   = '0;
+    apb.pwdata  = '0;
+  end
+
+  rxe_cluster dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .apb_clk    (apb_clk),
+    .apb_rst_n  (apb_rst_n),
+    .in_valid   (in_valid),
+    .in_ready   (in_ready),
+    .in_data    (in_data),
+    .in_keep    (in_keep),
+    .in_flow    (in_flow),
+    .in_sop     (in_sop),
+    .in_eop     (in_eop),
+    .match_valid(match_valid),
+    .match_ready(match_ready),
+    .match_data (match_data),
+    .apb_psel   (apb.psel),
+    .apb_penable(apb.penable),
+    .apb_pwrite (apb.pwrite),
+    .apb_paddr  (apb.paddr),
+    .apb_pwdata (apb.pwdata),
+    .apb_prdata (apb.prdata),
+    .apb_pready (apb.pready),
+    .apb_pslverr(apb.pslverr),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+  rxe_reference reference     = new();
+  rxe_random    stream_random = new(64'h5EED_0000_0000_1234);
+  rxe_random    ready_random  = new(64'h5EED_0000_0000_5678);
+  rxe_random    test_random   = new(64'h5EED_0000_0000_9ABC);
+  rxe_register_port registers = new(apb, reference);
+
+  string  test_name      = "";
+  bit     test_ready     = 1'b0;
+  bit     clocks_running = 1'b0;
+  longint cycle          = 0;
+  longint watchdog_limit = 100000;
+
+  // scoreboard
+  expected_record_t expected      [512][$];
+  record_fields_t   file_expected [512][$];
+  bit               file_checking   = 1'b0;
+  int               expected_pending = 0;
+  int               packet_location [int];
+  bit               packet_open     = 1'b0;
+  int               open_flow       = 0;
+  int               open_packet     = 0;
+
+  // A flow clear whose window holds the first beat of the same flow may act
+  // before or after that packet, so both outcomes are followed until a record
+  // tells them apart.
+  int               fork_flow          = -1;
+  bit               fork_window        = 1'b0;
+  bit               fork_taken         = 1'b0;
+  bit               forked             = 1'b0;
+  int               clear_after_packet = -1;
+  flow_state_t      fork_state;
+  expected_record_t fork_expected [$];
+  int               forks_old          = 0;
+  int               forks_fresh        = 0;
+
+  // traffic counts
+  int unsigned packets_accepted = 0;
+  int unsigned bytes_accepted   = 0;
+  int unsigned beats_dropped    = 0;
+  int unsigned bytes_dropped    = 0;
+  int unsigned records_seen     = 0;
+  longint      first_accept_cycle  = -1;
+  longint      last_accept_cycle   = 0;
+  longint      window_start_cycle  = -1;
+  int unsigned window_start_bytes  = 0;
+  int unsigned records_per_lane [4];
+
+  // Per packet: first beat, length, last offset, and the end of its scan,
+  // dated from the record of a marker MARK_TAIL bytes before its end.
+  localparam int MARK_TAIL = 5;
+
+  longint      packet_accepted_at [int];
+  int          packet_bytes       [int];
+  logic [21:0] packet_last_offset [int];
+  longint      packet_scanned_at  [int];
+
+  // checks tied to resets and enable
+  bit     in_ready_forbidden  = 1'b0;
+  longint core_release_cycle  = 0;
+  bit     match_forbidden     = 1'b0;
+  bit     enable_clear        = 1'b1;
+  bit     reset_settling      = 1'b0;
+  bit     apb_reset_settled   = 1'b0;
+  bit     monitor_on          = 1'b0;
+  bit     match_held          = 1'b0;
+  logic [63:0] match_held_data = '0;
+
+  // ==========================================================================
+  // Clock generation
+  // ==========================================================================
+  initial begin
+    wait (clocks_running);
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    wait (clocks_running);
+    #(apb_period_ns / 3.0);
+    forever #(apb_period_ns / 2.0) apb_clk = ~apb_clk;
+  end
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+    bench_cycle <= cycle + 1;
+  end
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+  always @(posedge core_clk) begin
+    if (cycle >= watchdog_limit && !bench_done) begin
+      $display("ERROR cycle %0d: watchdog expired in test %s", cycle, test_name);
+      $display("BENCH FAIL watchdog");
+      bench_done = 1'b1;
+      $finish;
+    end
+  end
+
+  // ==========================================================================
+  // Packet stream driver
+  // ==========================================================================
+  typedef struct {
+    logic [127:0] data;
+    logic [15:0]  keep;
+    logic [8:0]   flow;
+    logic         sop;
+    logic         eop;
+  } beat_t;
+
+  beat_t beat_queue [$];
+  bit    driving           = 1'b0;
+  int    valid_gap_percent = 0;
+
+  function automatic logic [127:0] noise128();
+    return {stream_random.next(), stream_random.next(), stream_random.next(), stream_random.next()};
+  endfunction
+
+  bit stream_restart = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (stream_restart) begin
+      driving        = 1'b0;
+      stream_restart = 1'b0;
+    end
+
+    if (driving && in_ready && monitor_on) begin
+      accept_beat(beat_queue.pop_front());
+      driving = 1'b0;
+    end
+
+    if (!driving && beat_queue.size() > 0 && !stream_random.chance(valid_gap_percent)) begin
+      in_valid <= 1'b1;
+      in_data  <= beat_queue[0].data;
+      in_keep  <= beat_queue[0].keep;
+      in_flow  <= beat_queue[0].flow;
+      in_sop   <= beat_queue[0].sop;
+      in_eop   <= beat_queue[0].eop;
+      driving = 1'b1;
+    end else if (!driving) begin
+      in_valid <= 1'b0;
+      in_data  <= noise128();
+      in_keep  <= 16'(stream_random.next());
+      in_flow  <= 9'(stream_random.next());
+      in_sop   <= stream_random.chance(50);
+      in_eop   <= stream_random.chance(50);
+    end
+  end
+
+  function automatic logic [15:0] keep_of(int count);
+    return 16'((32'h1 << count) - 1);
+  endfunction
+
+  // bytes past the packet end and the flow of later beats are noise
+  function automatic void push_beats(int flow, logic [7:0] bytes[$], bit no_eop);
+    int total;
+    int beats;
+    total = bytes.size();
+    beats = (total + 15) / 16;
+    for (int b = 0; b < beats; b++) begin
+      beat_t beat;
+      int    count;
+      count     = (b == beats - 1) ? total - 16 * b : 16;
+      beat.data = noise128();
+      for (int i = 0; i < count; i++) beat.data[8 * i +: 8] = bytes[16 * b + i];
+      beat.keep = keep_of(count);
+      beat.flow = (b == 0) ? flow[8:0] : 9'(stream_random.next());
+      beat.sop  = (b == 0);
+      beat.eop  = (b == beats - 1) && !no_eop;
+      beat_queue.push_back(beat);
+    end
+  endfunction
+
+  function automatic void push_stray(int count);
+    beat_t beat;
+    beat.data = noise128();
+    beat.keep = keep_of(count);
+    beat.flow = 9'(stream_random.next());
+    beat.sop  = 1'b0;
+    beat.eop  = stream_random.chance(50);
+    beat_queue.push_back(beat);
+  endfunction
+
+  // ==========================================================================
+  // Scoreboard: accepted beats
+  // ==========================================================================
+  function automatic void accept_beat(beat_t beat);
+    int count;
+    record_fields_t records [$];
+
+    count = $countones(beat.keep);
+    if (first_accept_cycle < 0) first_accept_cycle = cycle;
+    last_accept_cycle = cycle;
+
+    if (enable_clear && beat.sop) fail("a packet was accepted while CONTROL.enable is clear");
+
+    if (beat.sop) begin
+      packet_open = 1'b1;
+      open_flow   = int'(beat.flow);
+      open_packet = int'(packets_accepted);
+      packets_accepted++;
+      packet_accepted_at[open_packet] = cycle;
+      packet_bytes[open_packet]       = 0;
+      if (fork_window && !fork_taken && open_flow == fork_flow) begin
+        fork_taken         = 1'b1;
+        forked             = 1'b1;
+        clear_after_packet = open_packet;
+        fork_state         = fresh_state();
+        fork_expected      = expected[open_flow];
+      end
+    end else if (!packet_open) begin
+      beats_dropped++;
+      bytes_dropped += count;
+      return;
+    end
+
+    for (int i = 0; i < count; i++) reference.scan_byte(open_flow, beat.data[8 * i +: 8], records);
+    foreach (records[r]) begin
+      expected_record_t entry;
+      entry.fields = records[r];
+      entry.packet = open_packet;
+      expected[open_flow].push_back(entry);
+      expected_pending++;
+    end
+    bytes_accepted += count;
+    packet_bytes[open_packet] += count;
+    packet_last_offset[open_packet] = reference.flows[open_flow].offset - 22'd1;
+    if (forked && open_flow == fork_flow) scan_fork(beat, count);
+
+    if (packets_accepted == 16 && beat.sop && window_start_cycle < 0) begin
+      window_start_cycle = cycle;
+      window_start_bytes = bytes_accepted;
+    end
+
+    if (beat.eop) begin
+      packet_open = 1'b0;
+      if (open_packet == clear_after_packet) begin
+        reference.clear(open_flow);
+        clear_after_packet = -1;
+      end
+    end
+  endfunction
+
+  function automatic void scan_fork(beat_t beat, int count);
+    flow_state_t    kept;
+    record_fields_t records [$];
+    kept = reference.flows[fork_flow];
+    reference.flows[fork_flow] = fork_state;
+    for (int i = 0; i < count; i++) reference.scan_byte(fork_flow, beat.data[8 * i +: 8], records);
+    fork_state = reference.flows[fork_flow];
+    reference.flows[fork_flow] = kept;
+    foreach (records[r]) begin
+      expected_record_t entry;
+      entry.fields = records[r];
+      entry.packet = open_packet;
+      fork_expected.push_back(entry);
+    end
+  endfunction
+
+  function automatic void resolve_fork(int flow, record_fields_t fields);
+    bit old_fits;
+    bit fresh_fits;
+    old_fits   = expected[flow].size() > 0 && expected[flow][0].fields == fields;
+    fresh_fits = fork_expected.size() > 0 && fork_expected[0].fields == fields;
+    if (old_fits && fresh_fits) begin
+      void'(fork_expected.pop_front());
+      return;
+    end
+    if (fresh_fits) begin
+      expected_pending += fork_expected.size() - expected[flow].size();
+      expected[flow]        = fork_expected;
+      reference.flows[flow] = fork_state;
+      clear_after_packet    = -1;
+      forks_fresh++;
+    end else if (old_fits) begin
+      forks_old++;
+    end
+    forked = 1'b0;
+    fork_expected.delete();
+  endfunction
+
+  // ==========================================================================
+  // Scoreboard: match records
+  // ==========================================================================
+  function automatic void check_record(logic [63:0] data);
+    int               flow;
+    int               location;
+    expected_record_t entry;
+
+    flow     = int'(data[8:0]);
+    location = int'({data[42:41], data[44:43]});
+    records_seen++;
+    records_per_lane[data[42:41]]++;
+
+    if (data[63:45] != 0) fail($sformatf("record %h has nonzero reserved bits", data));
+
+    if (file_checking) begin
+      if (file_expected[flow].size() == 0) begin
+        fail($sformatf("record not in the model's list: %s", record_text(data[40:0])));
+      end else begin
+        record_fields_t model_record;
+        model_record = file_expected[flow].pop_front();
+        if (model_record != data[40:0])
+          fail($sformatf("model expects %s, seen %s", record_text(model_record), record_text(data[40:0])));
+      end
+    end
+
+    if (forked && flow == fork_flow) resolve_fork(flow, data[40:0]);
+
+    if (expected[flow].size() == 0) begin
+      fail($sformatf("extra record: %s (lane %0d context %0d)", record_text(data[40:0]), data[42:41], data[44:43]));
+      return;
+    end
+
+    entry = expected[flow].pop_front();
+    expected_pending--;
+    if (entry.fields != data[40:0]) begin
+      fail($sformatf("expected %s, seen %s", record_text(entry.fields), record_text(data[40:0])));
+      return;
+    end
+
+    if (!packet_location.exists(entry.packet)) begin
+      packet_location[entry.packet] = location;
+    end else if (packet_location[entry.packet] != location) begin
+      fail($sformatf("records of one packet from two contexts: %s lane %0d context %0d, before lane %0d context %0d",
+                     record_text(data[40:0]), data[42:41], data[44:43],
+                     packet_location[entry.packet] >> 2, packet_location[entry.packet] & 3));
+    end
+    record_observed(flow, entry.packet, int'(data[42:41]));
+    if (packet_last_offset.exists(entry.packet) && packet_last_offset[entry.packet] - MARK_TAIL == data[40:19]
+        && !packet_scanned_at.exists(entry.packet))
+      packet_scanned_at[entry.packet] = cycle + 4 * MARK_TAIL;
+  endfunction
+
+  // per-test hook, used by the order run
+  int order_flow        = -1;
+  int order_last_packet = -1;
+  int order_last_lane   = -1;
+  int order_lane_moves  = 0;
+  bit order_lanes [4];
+
+  function automatic void record_observed(int flow, int packet, int lane);
+    if (flow != order_flow || packet == order_last_packet) return;
+    if (order_last_lane >= 0 && lane != order_last_lane) order_lane_moves++;
+    order_last_packet = packet;
+    order_last_lane   = lane;
+    order_lanes[lane] = 1'b1;
+  endfunction
+
+  // ==========================================================================
+  // Match stream monitor
+  // ==========================================================================
+  typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_BURSTS} ready_mode_t;
+
+  ready_mode_t ready_mode    = READY_HIGH;
+  int          ready_percent = 100;
+  int          burst_low_max = 400;
+  int          burst_high_max = 40;
+  int          burst_left    = 0;
+  bit          burst_level   = 1'b1;
+
+  // Outputs are judged only once the first reset has acted
+  always @(posedge core_clk) begin
+    if (monitor_on && match_valid && match_ready) check_record(match_data);
+
+    // a held record stays valid and unchanged until taken
+    if (monitor_on && match_held && core_rst_n && !reset_settling) begin
+      if (!match_valid) fail("match_valid fell before its record was taken");
+      else if (match_data != match_held_data)
+        fail($sformatf("match_data changed from %h to %h while held", match_held_data, match_data));
+    end
+    match_held      = match_valid && !match_ready;
+    match_held_data = match_data;
+
+    // the sweep lasts 256 cycles from the release
+    if (in_ready_forbidden && core_rst_n && !reset_settling && cycle >= core_release_cycle + 256) begin
+      in_ready_forbidden = 1'b0;
+      match_forbidden    = 1'b0;
+    end
+    if (in_ready_forbidden && in_ready) fail("in_ready is high during core reset or sweep");
+    if (match_forbidden && match_valid) fail("match_valid is high during core reset or sweep");
+
+    case (ready_mode)
+      READY_HIGH:   match_ready <= 1'b1;
+      READY_LOW:    match_ready <= 1'b0;
+      READY_RANDOM: match_ready <= ready_random.chance(ready_percent);
+      default: begin
+        if (burst_left == 0) begin
+          burst_level = !burst_level;
+          burst_left  = burst_level ? ready_random.range(1, burst_high_max)
+                                    : ready_random.range(1, burst_low_max);
+        end
+        burst_left--;
+        match_ready <= burst_level;
+      end
+    endcase
+  end
+
+  // ==========================================================================
+  // Control
+  // ==========================================================================
+  bit apb_reset_seen = 1'b0;
+
+  // a response flop clears at the first edge after the reset is asserted
+  always @(posedge apb_clk) begin
+    if (apb_reset_settled && !apb_rst_n && apb_reset_seen && apb.pready) fail("apb_pready is high during APB reset");
+    apb_reset_seen = !apb_rst_n;
+  end
+
+  task automatic start_traffic();
+    enable_clear = 1'b0;
+    registers.write(REG_CONTROL, 32'h1);
+  endtask
+
+  task automatic stop_and_drain();
+    logic [31:0] status;
+    logic [31:0] control;
+    registers.write(REG_CONTROL, 32'h0);
+    enable_clear = 1'b1;
+    registers.read(REG_CONTROL, control);
+    if (control != 32'h0) fail($sformatf("CONTROL reads %h after writing 0", control));
+    for (int tries = 0; tries < 2000; tries++) begin
+      registers.read_status(status);
+      if (status[STATUS_DRAINED]) begin
+        if (status[STATUS_RUNNING]) fail("STATUS shows running and drained together");
+        return;
+      end
+    end
+    fail($sformatf("cluster never drains (STATUS %h, %0d records pending)", status, expected_pending));
+  endtask
+
+  // ==========================================================================
+  // Test input files
+  // ==========================================================================
+  logic [275:0] table_file  [0:1023];
+  logic [55:0]  packet_file [0:4095];
+  logic [127:0] beat_file   [0:16383];
+  logic [63:0]  record_file [0:16383];
+  logic [303:0] preset_file [0:63];
+  int           packet_count = 0;
+
+  task automatic load_tables(string name, bit masks_only);
+    for (int i = 0; i < 1024; i++) table_file[i] = '0;
+    $readmemh({"tests/cases/tables_", name, ".hex"}, table_file);
+    for (int i = 0; i < 1024 && table_file[i][272]; i++) begin
+      int target;
+      int index;
+      target = int'(table_file[i][271:268]);
+      index  = int'(table_file[i][264:256]);
+      // masks and classifier are flops cleared by the core reset
+      if (target >= TARGET_FIRST && reference.read(target, index) == table_file[i][255:0]) continue;
+      if (!masks_only || target >= TARGET_FIRST)
+        registers.table_write(target, index, table_file[i][255:0], 4'hF);
+    end
+  endtask
+
+  task automatic load_stream(string name, bit with_records);
+    for (int i = 0; i < 4096; i++) packet_file[i] = '0;
+    for (int i = 0; i < 16384; i++) beat_file[i] = '0;
+    $readmemh({"tests/cases/", name, "_packets.hex"}, packet_file);
+    $readmemh({"tests/cases/", name, "_beats.hex"}, beat_file);
+    packet_count = 0;
+    while (packet_count < 4096 && packet_file[packet_count][48]) packet_count++;
+    if (packet_count == 0) fail({"no packets in stream ", name});
+
+    for (int f = 0; f < 512; f++) file_expected[f].delete();
+    file_checking = with_records;
+    if (with_records) begin
+      for (int i = 0; i < 16384; i++) record_file[i] = '0;
+      $readmemh({"tests/cases/", name, "_records.hex"}, record_file);
+      for (int i = 0; i < 16384 && record_file[i][63]; i++)
+        file_expected[int'(record_file[i][8:0])].push_back(record_file[i][40:0]);
+    end
+  endtask
+
+  function automatic int packet_flags(int index);
+    return int'(packet_file[index][55:48]);
+  endfunction
+
+  function automatic int packet_flow(int index);
+    return int'(packet_file[index][40:32]);
+  endfunction
+
+  function automatic int packet_length(int index);
+    return int'(packet_file[index][31:20]);
+  endfunction
+
+  function automatic void push_packet(int index);
+    logic [7:0] bytes [$];
+    int flags;
+    int length;
+    int line;
+    flags  = packet_flags(index);
+    length = packet_length(index);
+    line   = int'(packet_file[index][19:0]);
+    if (flags & FLAG_STRAY) begin
+      push_stray(length);
+      return;
+    end
+    for (int i = 0; i < length; i++) bytes.push_back(beat_file[line + i / 16][8 * (i % 16) +: 8]);
+    push_beats(packet_flow(index), bytes, (flags & FLAG_NO_EOP) != 0);
+  endfunction
+
+  // ==========================================================================
+  // Waiting
+  // ==========================================================================
+  task automatic wait_stream_sent(longint limit);
+    longint start;
+    start = cycle;
+    while (beat_queue.size() > 0 || driving) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("stream stalls with %0d beats unsent, in_ready %0d, %0d packets accepted, %0d records pending", beat_queue.size(), in_ready, packets_accepted, expected_pending));
+        return;
+      end
+    end
+  endtask
+
+  task automatic report_pending();
+    int shown;
+    shown = 0;
+    for (int f = 0; f < 512 && shown < 6; f++) begin
+      if (expected[f].size() > 0) begin
+        $display("  pending flow %0d: %0d records, next %s", f, expected[f].size(),
+                 record_text(expected[f][0].fields));
+        shown++;
+      end
+    end
+  endtask
+
+  task automatic wait_records_done(longint limit);
+    longint start;
+    start = cycle;
+    while (expected_pending > 0) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%0d expected records never arrive", expected_pending));
+        report_pending();
+        return;
+      end
+    end
+  endtask
+
+  // Wait out extra records after the last expected one
+  task automatic wait_idle(longint limit);
+    wait_stream_sent(limit);
+    wait_records_done(limit);
+    repeat (64) @(posedge core_clk);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // ==========================================================================
+  // Counters
+  // ==========================================================================
+  logic [31:0] base_packets;
+  logic [31:0] base_bytes;
+  logic [31:0] base_records;
+  logic [31:0] base_drops;
+  int unsigned mark_packets;
+  int unsigned mark_bytes;
+  int unsigned mark_bytes_dropped;
+  int unsigned mark_records;
+  int unsigned mark_drops;
+
+  task automatic counter_baseline();
+    registers.read(REG_PACKET_COUNT, base_packets);
+    registers.read(REG_BYTE_COUNT,   base_bytes);
+    registers.read(REG_RECORD_COUNT, base_records);
+    registers.read(REG_DROP_COUNT,   base_drops);
+    mark_packets       = packets_accepted;
+    mark_bytes         = bytes_accepted;
+    mark_bytes_dropped = bytes_dropped;
+    mark_records       = records_seen;
+    mark_drops         = beats_dropped;
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] packets;
+    logic [31:0] bytes;
+    logic [31:0] records;
+    logic [31:0] drops;
+    logic [31:0] want_bytes;
+    registers.read(REG_PACKET_COUNT, packets);
+    registers.read(REG_BYTE_COUNT,   bytes);
+    registers.read(REG_RECORD_COUNT, records);
+    registers.read(REG_DROP_COUNT,   drops);
+    if (packets - base_packets != packets_accepted - mark_packets)
+      fail($sformatf("PACKET_COUNT advanced by %0d, expected %0d", packets - base_packets, packets_accepted - mark_packets));
+    want_bytes = bytes_accepted - mark_bytes;
+    if (bytes - base_bytes != want_bytes && bytes - base_bytes != want_bytes + bytes_dropped - mark_bytes_dropped)
+      fail($sformatf("BYTE_COUNT advanced by %0d, expected %0d", bytes - base_bytes, want_bytes));
+    if (records - base_records != records_seen - mark_records)
+      fail($sformatf("RECORD_COUNT advanced by %0d, expected %0d", records - base_records, records_seen - mark_records));
+    if (drops - base_drops != beats_dropped - mark_drops)
+      fail($sformatf("DROP_COUNT advanced by %0d, expected %0d", drops - base_drops, beats_dropped - mark_drops));
+  endtask
+
+  // ==========================================================================
+  // Run steps
+  // ==========================================================================
+  task automatic bring_up();
+    logic [31:0] value;
+    core_rst_n = 1'b0;
+    apb_rst_n  = 1'b0;
+    clocks_running = 1'b1;
+    repeat (4) @(posedge apb_clk);
+    repeat (8) @(posedge core_clk);
+    #(core_period_ns / 4.0);
+    core_rst_n = 1'b1;
+    apb_rst_n  = 1'b1;
+    repeat (3) @(posedge apb_clk);
+    apb_reset_settled = 1'b1;
+    monitor_on        = 1'b1;
+    registers.wait_sweep_done();
+    registers.read_status(value);
+    if (value[3:0] != 4'b0010) fail($sformatf("STATUS after reset is %h, expected drained only", value));
+    registers.read(REG_CONTROL, value);
+    if (value != 0) fail($sformatf("CONTROL after reset is %h", value));
+    for (int i = 0; i < 4; i++) begin
+      registers.read(REG_PACKET_COUNT + 12'(4 * i), value);
+      if (value != 0) fail($sformatf("counter 0x%03h reads %h after reset", 12'h10 + 4 * i, value));
+    end
+  endtask
+
+  task automatic play_packets(int first, int last);
+    for (int index = first; index <= last; index++) push_packet(index);
+  endtask
+
+  task automatic finish_stream(longint limit, bit last = 1'b1);
+    wait_idle(limit);
+    stop_and_drain();
+    check_counters();
+    if (file_checking && last) begin
+      for (int f = 0; f < 512; f++) begin
+        if (file_expected[f].size() > 0) begin
+          fail($sformatf("flow %0d: %0d records of the model's list never seen, next %s",
+                         f, file_expected[f].size(), record_text(file_expected[f][0])));
+        end
+      end
+    end
+  endtask
+
+  task automatic check_flows_of_stream(int limit);
+    bit seen [512];
+    int checked;
+    for (int flow = 0; flow < 512; flow++) seen[flow] = 1'b0;
+    checked = 0;
+    for (int index = packet_count - 1; index >= 0 && checked < limit; index--) begin
+      int flow;
+      flow = packet_flow(index);
+      if (!seen[flow] && !(packet_flags(index) & FLAG_STRAY)) begin
+        seen[flow] = 1'b1;
+        registers.check_flow(flow);
+        checked++;
+      end
+    end
+  endtask
+
+  function automatic int rate_per_kcycle(int unsigned bytes, longint cycles);
+    if (cycles <= 0) return 0;
+    return int'((longint'(bytes) * 1000) / cycles);
+  endfunction
+
+  // ==========================================================================
+  // Test: workload
+  // ==========================================================================
+  // Bytes scanned by a cycle: whole packets whose last record has left, and
+  // for a packet still in its context the bytes before the remaining ones,
+  // which it steps at one byte in four cycles.
+  function automatic longint scanned_by(longint when);
+    longint total;
+    total = 0;
+    foreach (packet_accepted_at[packet]) begin
+      longint remaining;
+      if (!packet_scanned_at.exists(packet) || packet_accepted_at[packet] > when) continue;
+      if (packet_scanned_at[packet] <= when) begin
+        total += packet_bytes[packet];
+      end else begin
+        remaining = (packet_scanned_at[packet] - when + 3) / 4;
+        if (remaining < packet_bytes[packet]) total += packet_bytes[packet] - remaining;
+      end
+    end
+    return total;
+  endfunction
+
+  task automatic test_workload();
+    longint window;
+    longint scanned;
+    int unsigned bytes;
+    load_tables("a", 1'b0);
+    load_stream("workload", 1'b1);
+    counter_baseline();
+    start_traffic();
+    play_packets(0, packet_count - 1);
+    wait_stream_sent(200000);
+    window = last_accept_cycle - window_start_cycle;
+    bytes  = bytes_accepted - window_start_bytes;
+    finish_stream(20000);
+    check_flows_of_stream(6);
+    if (packet_scanned_at.size() != packets_accepted)
+      fail($sformatf("%0d of %0d packets left no marker record", packets_accepted - packet_scanned_at.size(), packets_accepted));
+    scanned = scanned_by(last_accept_cycle) - scanned_by(window_start_cycle);
+    $display("workload: %0d packets, %0d bytes, %0d records, window %0d cycles from cycle %0d",
+             packets_accepted, bytes_accepted, records_seen, window, window_start_cycle);
+    $display("workload: records by lane %0d %0d %0d %0d",
+             records_per_lane[0], records_per_lane[1], records_per_lane[2], records_per_lane[3]);
+    $display("workload: %0d bytes accepted and %0d scanned in the window", bytes, scanned);
+    $display("FIGURE scan_bytes_per_kcycle %0d", rate_per_kcycle(int'(scanned), window));
+  endtask
+
+  // ==========================================================================
+  // Tests: long, short and recurring packets
+  // ==========================================================================
+  task automatic test_rate(string name, string figure);
+    longint span;
+    load_tables("a", 1'b0);
+    load_stream(name, 1'b1);
+    counter_baseline();
+    start_traffic();
+    play_packets(0, packet_count - 1);
+    wait_stream_sent(250000);
+    span = last_accept_cycle - first_accept_cycle;
+    finish_stream(40000);
+    check_flows_of_stream(4);
+    $display("%s: %0d packets, %0d bytes, %0d records, %0d dropped beats, %0d cycles",
+             name, packets_accepted, bytes_accepted, records_seen, beats_dropped, span);
+    $display("FIGURE %s %0d", figure, rate_per_kcycle(bytes_accepted, span));
+  endtask
+
+  // ==========================================================================
+  // Test: back-pressure
+  // ==========================================================================
+  task automatic test_backpressure();
+    longint start;
+    int     low_run;
+    int     longest_low;
+    int     taken;
+    load_tables("b", 1'b0);
+    load_stream("backpressure", 1'b1);
+    counter_baseline();
+    ready_mode = READY_LOW;
+    start_traffic();
+    play_packets(0, packet_count - 1);
+
+    // hold match_ready low until the stream stops
+    start = cycle;
+    low_run = 0;
+    longest_low = 0;
+    taken = records_seen;
+    while (cycle - start < 6000 && low_run < 600) begin
+      @(posedge core_clk);
+      low_run = in_ready ? 0 : low_run + 1;
+      if (low_run > longest_low) longest_low = low_run;
+    end
+    if (records_seen != taken) fail("records taken while match_ready is low");
+    if (low_run < 600) fail($sformatf("in_ready never stays low under match_ready low (longest %0d cycles)", longest_low));
+    if (!match_valid) fail("no record offered while match_ready is low");
+    $display("backpressure: in_ready low for %0d cycles with %0d records pending, %0d beats unsent",
+             low_run, expected_pending, beat_queue.size());
+
+    ready_mode = READY_BURSTS;
+    burst_low_max  = 150;
+    burst_high_max = 40;
+    wait_stream_sent(200000);
+    wait_records_done(200000);
+    ready_mode = READY_HIGH;
+    finish_stream(20000);
+    check_flows_of_stream(6);
+    $display("backpressure: %0d records over %0d bytes", records_seen, bytes_accepted);
+  endtask
+
+  // ==========================================================================
+  // Test: per-flow order across lanes
+  // ==========================================================================
+  // Records are held back at the start of each round, then let out in bursts
+  task automatic drain_round();
+    wait_cycles(150);
+    ready_mode = READY_BURSTS;
+    wait_stream_sent(20000);
+    wait_records_done(20000);
+    ready_mode = READY_HIGH;
+    wait_idle(4000);
+  endtask
+
+  task automatic test_order();
+    int lanes;
+    load_tables("a", 1'b0);
+    load_stream("order", 1'b1);
+    order_flow = 301;
+    burst_low_max  = 100;
+    burst_high_max = 20;
+    counter_baseline();
+    start_traffic();
+    for (int index = 0; index < packet_count; index++) begin
+      if (packet_flags(index) & FLAG_BARRIER) begin
+        if (index > 0) drain_round();
+        ready_mode = READY_LOW;
+      end
+      push_packet(index);
+    end
+    drain_round();
+    finish_stream(20000);
+    registers.check_flow(order_flow);
+    lanes = 0;
+    for (int lane = 0; lane < 4; lane++) lanes += order_lanes[lane];
+    $display("order: flow %0d scanned in %0d lanes with %0d lane changes", order_flow, lanes, order_lane_moves);
+    if (lanes < 2) fail($sformatf("flow %0d never moved between lanes", order_flow));
+  endtask
+
+  // ==========================================================================
+  // Test: offset wrap
+  // ==========================================================================
+  task automatic test_offset_wrap();
+    int presets;
+    load_tables("a", 1'b0);
+    for (int i = 0; i < 64; i++) preset_file[i] = '0;
+    $readmemh("tests/cases/offset_wrap_flows.hex", preset_file);
+    presets = 0;
+    for (int i = 0; i < 64 && preset_file[i][300]; i++) begin
+      int flow;
+      flow = int'(preset_file[i][296:288]);
+      registers.flow_write(flow, preset_file[i][287:0]);
+      reference.preset(flow, preset_file[i][287:0]);
+      registers.check_flow(flow);
+      presets++;
+    end
+    load_stream("offset_wrap", 1'b1);
+    counter_baseline();
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    start_traffic();
+    play_packets(0, packet_count - 1);
+    finish_stream(40000);
+    for (int i = 0; i < presets; i++) registers.check_flow(int'(preset_file[i][296:288]));
+    $display("offset_wrap: %0d flows preset, %0d records", presets, records_seen);
+  endtask
+
+  // ==========================================================================
+  // Test: table load
+  // ==========================================================================
+  task automatic attempt_commands_while_running();
+    logic [31:0] status;
+    registers.read_status(status);
+    if (!status[STATUS_RUNNING] || status[STATUS_DRAINED])
+      fail($sformatf("STATUS during traffic is %h, expected running and not drained", status));
+    registers.set_data_word(0, 32'hDEAD_BEEF);
+    registers.set_data_word(1, 32'h0BAD_F00D);
+    registers.set_address(0, TARGET_HEADER, 4'hF);
+    registers.write_refused(REG_TABLE_WRITE, 32'h1, "(TABLE_WRITE while running)");
+    registers.set_address(0, TARGET_CLASSIFIER, 4'hF);
+    registers.write_refused(REG_TABLE_WRITE, 32'h1, "(TABLE_WRITE of the classifier while running)");
+    registers.write_refused(REG_TABLE_READ, 32'h1, "(TABLE_READ while running)");
+    registers.write_refused(REG_FLOW_WRITE, 32'h1, "(FLOW_WRITE while running)");
+    registers.write_refused(REG_FLOW_READ, 32'h1, "(FLOW_READ while running)");
+    registers.write_refused(REG_COMMAND, 32'h1, "(clear_all while running)");
+    registers.read(REG_TABLE_DATA0, status);
+    if (status != 32'hDEAD_BEEF) fail($sformatf("TABLE_DATA0 reads %h after refused commands", status));
+  endtask
+
+  task automatic check_lane_mask_reads();
+    logic [255:0] broadcast;
+    logic [255:0] lane_two;
+    broadcast = {192'b0, 64'h0123_4567_89AB_CDEF};
+    lane_two  = {192'b0, 64'hFEDC_BA98_7654_3210};
+    registers.table_write(TARGET_LIST, 300, broadcast, 4'hF);
+    registers.table_write(TARGET_LIST, 300, lane_two, 4'h4);
+    registers.check_table_entry(TARGET_LIST, 300, 4'h4, lane_two);
+    registers.check_table_entry(TARGET_LIST, 300, 4'hC, lane_two);
+    registers.check_table_entry(TARGET_LIST, 300, 4'h0, broadcast);
+    registers.check_table_entry(TARGET_LIST, 300, 4'h8, broadcast);
+    registers.check_table_entry(TARGET_LIST, 300, 4'h2, broadcast);
+  endtask
+
+  task automatic check_tables_against_reference(int stride);
+    for (int i = 0; i < 1024 && table_file[i][272]; i += stride) begin
+      int target;
+      int index;
+      target = int'(table_file[i][271:268]);
+      index  = int'(table_file[i][264:256]);
+      registers.check_table_entry(target, index, 4'h1 << (i % 4), reference.read(target, index));
+    end
+  endtask
+
+  task automatic clear_all();
+    logic [31:0] status;
+    bit error;
+    bit aborted;
+    bit sweep_seen;
+    registers.wait_command_ready();
+    registers.write(REG_COMMAND, 32'h1);
+    reference.clear_all();
+    sweep_seen = 1'b0;
+    for (int tries = 0; tries < 400; tries++) begin
+      registers.access(1'b0, REG_STATUS, 32'h0, status, error, aborted);
+      if (error || status[STATUS_SWEEP]) begin
+        sweep_seen = 1'b1;
+      end else begin
+        break;
+      end
+    end
+    if (error || status[STATUS_SWEEP]) fail("the sweep after clear_all never ends");
+    if (sweep_seen) $display("table_load: sweep after clear_all observed");
+    else $display("table_load: sweep after clear_all ended before the first STATUS read");
+  endtask
+
+  // Writes to read-only registers and a COMMAND without clear_all do nothing
+  task automatic check_quiet_writes(int used_flow);
+    logic [11:0] write_only [6] = '{REG_COMMAND, REG_FLOW_CLEAR, REG_TABLE_WRITE, REG_TABLE_READ,
+                                    REG_FLOW_WRITE, REG_FLOW_READ};
+    logic [31:0] counts_before [4];
+    logic [31:0] after;
+    logic [31:0] status;
+    bit          error;
+    bit          aborted;
+    for (int i = 0; i < 4; i++) registers.read(REG_PACKET_COUNT + 12'(4 * i), counts_before[i]);
+    for (int i = 0; i < 4; i++) registers.write(REG_PACKET_COUNT + 12'(4 * i), 32'hFFFF_FFFF);
+    registers.write(REG_STATUS, 32'hF);
+    registers.write(REG_COMMAND, 32'hFFFF_FFFE);
+    for (int i = 0; i < 4; i++) begin
+      registers.read(REG_PACKET_COUNT + 12'(4 * i), after);
+      if (after != counts_before[i]) fail($sformatf("counter 0x%03h changed from %h to %h by a write", 12'h10 + 4 * i, counts_before[i], after));
+    end
+    registers.read_status(status);
+    if (status[3:0] != 4'b0010) fail($sformatf("STATUS is %h after writes to read-only registers", status));
+    registers.check_flow(used_flow);
+
+    // write-only registers read zero, and holes in the map are refused
+    foreach (write_only[i]) begin
+      registers.read(write_only[i], after);
+      if (after != 0) fail($sformatf("write-only register 0x%03h reads %h", write_only[i], after));
+    end
+    registers.write_refused(12'h058, 32'h1, "(outside the map)");
+    registers.write_refused(12'hFFC, 32'h1, "(outside the map)");
+    registers.access(1'b0, 12'h100, 32'h0, after, error, aborted);
+    if (!error) fail("read outside the register map completed without pslverr");
+  endtask
+
+  task automatic test_table_load();
+    int reload;
+    int used_flow;
+    load_tables("a", 1'b0);
+    check_tables_against_reference(7);
+    load_stream("table_load", 1'b1);
+    counter_baseline();
+    start_traffic();
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+
+    reload = 0;
+    while (reload < packet_count && !(packet_flags(reload) & FLAG_RELOAD)) reload++;
+    used_flow = packet_flow(0);
+
+    play_packets(0, reload - 1);
+    wait (packets_accepted >= 20);
+    attempt_commands_while_running();
+    finish_stream(40000, 1'b0);
+    registers.check_table_entry(TARGET_HEADER, 0, 4'hF, reference.read(TARGET_HEADER, 0));
+    registers.check_table_entry(TARGET_CLASSIFIER, 0, 4'h0, reference.read(TARGET_CLASSIFIER, 0));
+    registers.check_flow(used_flow);
+
+    check_quiet_writes(used_flow);
+
+    // new tables, then clear every flow
+    load_tables("b", 1'b0);
+    check_tables_against_reference(5);
+    check_lane_mask_reads();
+    clear_all();
+    registers.check_flow(used_flow);
+
+    counter_baseline();
+    start_traffic();
+    play_packets(reload, packet_count - 1);
+    finish_stream(60000);
+    check_flows_of_stream(4);
+    $display("table_load: %0d packets, %0d records", packets_accepted, records_seen);
+  endtask
+
+  // ==========================================================================
+  // Test: core reset
+  // ==========================================================================
+  task automatic assert_core_reset();
+    @(negedge core_clk);
+    #(core_period_ns / 4.0);
+    core_rst_n = 1'b0;
+    reset_settling = 1'b1;
+    @(posedge core_clk);
+    @(posedge core_clk);
+
+    // everything in flight is dropped from here on
+    in_ready_forbidden = 1'b1;
+    match_forbidden    = 1'b1;
+    for (int f = 0; f < 512; f++) begin
+      expected[f].delete();
+    end
+    expected_pending = 0;
+    file_checking    = 1'b0;
+    packet_open      = 1'b0;
+    enable_clear     = 1'b1;
+    reference.core_reset();
+    registers.forget();
+  endtask
+
+  task automatic release_core_reset();
+    @(negedge core_clk);
+    #(core_period_ns / 4.0);
+    core_release_cycle = cycle;
+    core_rst_n = 1'b1;
+    @(posedge core_clk);
+    reset_settling = 1'b0;
+  endtask
+
+  // Keep writing CONTROL.enable from the end of the reset until it is served
+  task automatic enable_after_sweep();
+    logic [31:0] unused;
+    logic [31:0] control;
+    bit error;
+    bit aborted;
+    int refused;
+    refused = 0;
+    forever begin
+      int unsigned packets_before;
+      packets_before = packets_accepted;
+      enable_clear = 1'b0;
+      registers.access(1'b1, REG_CONTROL, 32'h1, unused, error, aborted);
+      if (!error) break;
+      enable_clear = 1'b1;
+      if (packets_accepted != packets_before) fail("a refused CONTROL write let a packet in");
+      refused++;
+      if (registers.wait_cycles + 2 > 3)
+        fail($sformatf("pslverr during the sweep took %0d APB cycles", registers.wait_cycles + 2));
+      if (registers.start_cycle > core_release_cycle + 256 + 200)
+        fail($sformatf("APB still refused %0d cycles after the reset ends", registers.start_cycle - core_release_cycle));
+      if (refused > 200) begin
+        fail("CONTROL write never served after the reset");
+        return;
+      end
+    end
+    if (registers.end_cycle < core_release_cycle + 256)
+      fail($sformatf("APB served %0d cycles after the reset, inside the 256-cycle sweep",
+                     registers.end_cycle - core_release_cycle));
+    $display("core_reset: %0d refused writes, CONTROL served %0d cycles after release",
+             refused, registers.end_cycle - core_release_cycle);
+    registers.read(REG_CONTROL, control);
+    if (control != 32'h1) fail($sformatf("CONTROL reads %h after enable", control));
+  endtask
+
+  task automatic apb_during_reset();
+    logic [31:0] unused;
+    bit error;
+    bit aborted;
+    registers.access(1'b1, REG_FLOW_CLEAR, 32'h5, unused, error, aborted);
+    if (!error) fail("FLOW_CLEAR during core reset completed without pslverr");
+    if (registers.wait_cycles + 2 > 3) fail($sformatf("pslverr during core reset took %0d APB cycles", registers.wait_cycles + 2));
+    registers.access(1'b0, REG_CONTROL, 32'h0, unused, error, aborted);
+    if (!error) fail("CONTROL read during core reset completed without pslverr");
+  endtask
+
+  // The upstream block resumes in mid-packet after a core reset
+  task automatic stray_beats(int count);
+    beat_t held [$];
+    held = beat_queue;
+    beat_queue.delete();
+    for (int i = 0; i < count; i++) push_stray(16);
+    foreach (held[i]) beat_queue.push_back(held[i]);
+    stream_restart = 1'b1;
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] unused;
+    bit error;
+    bit aborted;
+    int drops_before;
+    load_tables("c", 1'b0);
+    load_stream("core_reset", 1'b0);
+    start_traffic();
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+
+    // reset in mid-traffic and in the access phase, before the request leaves
+    play_packets(0, packet_count * 3 / 8 - 1);
+    wait (packets_accepted >= packet_count / 5);
+    fork
+      registers.access(1'b1, REG_FLOW_CLEAR, 32'd61, unused, error, aborted);
+      begin
+        @(posedge apb_clk);
+        @(posedge apb_clk);
+        assert_core_reset();
+      end
+    join
+    if (!error) fail("FLOW_CLEAR cut by core reset completed without pslverr");
+    $display("core_reset: transfer cut by reset ended after %0d APB cycles, pslverr %0d", registers.wait_cycles + 2, error);
+    apb_during_reset();
+    stray_beats(3);
+    wait_cycles(40);
+    release_core_reset();
+    drops_before = beats_dropped;
+    enable_after_sweep();
+    wait_stream_sent(40000);
+    if (beats_dropped - drops_before < 3) fail("beats before the next in_sop were not all discarded");
+    $display("core_reset: %0d beats discarded after the reset", beats_dropped - drops_before);
+
+    // scan with the classifier and masks cleared, then reload them
+    play_packets(packet_count * 3 / 8, packet_count * 5 / 8 - 1);
+    wait_idle(40000);
+    stop_and_drain();
+    registers.check_table_entry(TARGET_CLASSIFIER, 3, 4'h1, '0);
+    registers.check_table_entry(TARGET_ACCEPT, 0, 4'h2, '0);
+    registers.check_table_entry(TARGET_LOOP, 0, 4'h8, '0);
+    registers.check_table_entry(TARGET_HEADER, 0, 4'hF, reference.read(TARGET_HEADER, 0));
+    load_tables("c", 1'b1);
+    counter_baseline();
+    start_traffic();
+
+    // second reset while records are held back, late in a transfer whose
+    // answer may already have crossed
+    play_packets(packet_count * 5 / 8, packet_count * 7 / 8 - 1);
+    wait (packets_accepted >= packet_count * 3 / 4);
+    ready_mode = READY_LOW;
+    wait_cycles(300);
+    fork
+      registers.access(1'b0, REG_PACKET_COUNT, 32'h0, unused, error, aborted);
+      begin
+        repeat (5) @(posedge apb_clk);
+        assert_core_reset();
+      end
+    join
+    $display("core_reset: read cut late by reset ended after %0d APB cycles, pslverr %0d", registers.wait_cycles + 2, error);
+    wait_cycles(20);
+    release_core_reset();
+    ready_mode = READY_RANDOM;
+    enable_after_sweep();
+    stop_and_drain();
+    load_tables("c", 1'b1);
+    counter_baseline();
+    start_traffic();
+    wait_stream_sent(40000);
+    play_packets(packet_count * 7 / 8, packet_count - 1);
+    finish_stream(40000);
+    check_flows_of_stream(4);
+    $display("core_reset: %0d records checked", records_seen);
+  endtask
+
+  // ==========================================================================
+  // Test: APB reset
+  // ==========================================================================
+  task automatic test_apb_reset();
+    logic [31:0] unused;
+    logic [31:0] value;
+    logic [31:0] address_before;
+    logic [31:0] pattern;
+    bit error;
+    bit aborted;
+    int unsigned bytes_at_reset;
+    int unsigned bytes_during;
+    int          cut;
+    load_tables("c", 1'b0);
+    load_stream("apb_reset", 1'b1);
+    counter_baseline();
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    valid_gap_percent = 40;
+    start_traffic();
+    play_packets(0, packet_count - 1);
+    bytes_during = 0;
+
+    cut = 0;
+    for (int episode = 0; episode < 4; episode++) begin
+      wait_cycles(100);
+      registers.read(REG_TABLE_ADDR, address_before);
+      pattern = {16'h0, 4'(episode + 3), 3'(episode), 9'(37 * episode + 5)};
+
+      // cut a TABLE_ADDR write after 1 to 4 APB cycles
+      fork
+        registers.access(1'b1, REG_TABLE_ADDR, pattern, unused, error, aborted);
+        begin
+          repeat (episode + 1) @(posedge apb_clk);
+          #(apb_period_ns / 3.0);
+          apb_rst_n = 1'b0;
+          bytes_at_reset = bytes_accepted;
+        end
+      join
+      if (aborted) cut++;
+      repeat (4) @(posedge apb_clk);
+      bytes_during += bytes_accepted - bytes_at_reset;
+      @(negedge apb_clk);
+      apb_rst_n = 1'b1;
+
+      // first transfer at once after the release
+      registers.read(REG_TABLE_ADDR, value);
+      if (value != address_before && value != pattern)
+        fail($sformatf("episode %0d: TABLE_ADDR reads %h, expected %h or %h", episode, value, address_before, pattern));
+      registers.write(REG_TABLE_ADDR, pattern ^ 32'h0000_A5A5);
+      registers.read(REG_TABLE_ADDR, value);
+      if (value != (pattern ^ 32'h0000_A5A5))
+        fail($sformatf("episode %0d: TABLE_ADDR reads %h after writing %h", episode, value, pattern ^ 32'h0000_A5A5));
+      registers.read(REG_CONTROL, value);
+      if (value != 32'h1) fail($sformatf("episode %0d: CONTROL reads %h after APB reset", episode, value));
+    end
+    registers.address_known = 1'b0;
+    if (bytes_during == 0) fail("no traffic accepted while APB was in reset");
+    if (cut < 3) fail($sformatf("only %0d of 4 transfers were cut by the APB reset", cut));
+    $display("apb_reset: %0d transfers cut, %0d bytes accepted during APB resets", cut, bytes_during);
+    valid_gap_percent = 0;
+    finish_stream(40000);
+    check_flows_of_stream(4);
+  endtask
+
+  // ==========================================================================
+  // Test: flow clear
+  // ==========================================================================
+  int race_delays [8] = '{0, 10, 20, 30, 45, 60, 80, 120};
+  int race_count = 0;
+
+  task automatic clear_flow(int flow);
+    registers.write(REG_FLOW_CLEAR, flow);
+    reference.clear(flow);
+  endtask
+
+  // A flow's last record is held at match_data, so its context cannot save
+  task automatic race_clear(int index);
+    int     flow;
+    int     delay;
+    longint start;
+    flow  = packet_flow(index);
+    delay = race_delays[race_count % 8];
+    ready_mode = READY_LOW;
+    push_packet(index);
+    start = cycle;
+    while (!(match_valid && match_data[8:0] == 9'(flow))) begin
+      @(posedge core_clk);
+      if (cycle - start > 5000) begin
+        fail($sformatf("race %0d: record of flow %0d never offered", race_count, flow));
+        break;
+      end
+    end
+    fork
+      begin
+        registers.write(REG_FLOW_CLEAR, flow);
+        if (race_count % 2 == 1) registers.write(REG_FLOW_CLEAR, flow);
+      end
+      begin
+        wait (apb.psel);
+        repeat (delay) @(posedge core_clk);
+        ready_mode = READY_HIGH;
+      end
+    join
+    reference.clear(flow);
+    race_count++;
+  endtask
+
+  task automatic test_flow_clear();
+    bit touched [512];
+    for (int flow = 0; flow < 512; flow++) touched[flow] = 1'b0;
+    load_tables("a", 1'b0);
+    load_stream("flow_clear", 1'b1);
+    counter_baseline();
+    start_traffic();
+    for (int index = 0; index < packet_count; index++) begin
+      int flags;
+      flags = packet_flags(index);
+      touched[packet_flow(index)] = 1'b1;
+      if (flags & FLAG_BARRIER) begin
+        wait_idle(20000);
+        wait_cycles(100);
+      end
+      if (flags & FLAG_CLEAR) clear_flow(packet_flow(index));
+      if (flags & FLAG_RACE) race_clear(index);
+      else push_packet(index);
+    end
+    finish_stream(20000);
+    for (int flow = 0; flow < 512; flow++) if (touched[flow]) registers.check_flow(flow);
+    $display("flow_clear: %0d clears raced a save, %0d records", race_count, records_seen);
+  endtask
+
+  // ==========================================================================
+  // Test: protocol model cases
+  // ==========================================================================
+  int next_case_flow = 256;
+
+  function automatic int new_flow(int bank);
+    while (next_case_flow % 2 != bank) next_case_flow++;
+    next_case_flow++;
+    return (next_case_flow - 1) % 512;
+  endfunction
+
+  // Filler letters start no rule of tables A, and "../" gives one head record
+  function automatic void send(int flow, int length, bit match_first, bit match_last);
+    string      letters;
+    logic [7:0] bytes [$];
+    letters = "abfghijklnopqrstuvwxyz";
+    for (int i = 0; i < length; i++) bytes.push_back(letters[test_random.range(0, letters.len() - 1)]);
+    if (match_first) begin
+      bytes[0] = ".";
+      bytes[1] = ".";
+      bytes[2] = "/";
+    end
+    if (match_last) begin
+      bytes[length - 3] = ".";
+      bytes[length - 2] = ".";
+      bytes[length - 1] = "/";
+    end
+    push_beats(flow, bytes, 1'b0);
+  endfunction
+
+  task automatic wait_offered(int flow);
+    longint start;
+    start = cycle;
+    while (!(match_valid && match_data[8:0] == 9'(flow))) begin
+      @(posedge core_clk);
+      if (cycle - start > 4000) begin
+        fail($sformatf("no record of flow %0d offered", flow));
+        return;
+      end
+    end
+  endtask
+
+  task automatic clear_in_window(int flow);
+    fork_flow   = flow;
+    fork_taken  = 1'b0;
+    fork_window = 1'b1;
+    registers.write(REG_FLOW_CLEAR, flow);
+    fork_window = 1'b0;
+    if (!fork_taken) reference.clear(flow);
+  endtask
+
+  task automatic expect_same_context(int first, int count, string name);
+    for (int packet = first + 1; packet < first + count; packet++) begin
+      if (!packet_location.exists(packet) || !packet_location.exists(first)) begin
+        fail($sformatf("%s: packet %0d left no record", name, packet));
+      end else if (packet_location[packet] != packet_location[first]) begin
+        fail($sformatf("%s: packet %0d in lane %0d context %0d, its flow was in lane %0d context %0d",
+                       name, packet, packet_location[packet] >> 2, packet_location[packet] & 3,
+                       packet_location[first] >> 2, packet_location[first] & 3));
+      end
+    end
+  endtask
+
+  // M1: packets of a flow whose save waits must stay in its context
+  task automatic case_reuse_while_saving();
+    int flow;
+    int first;
+    flow  = new_flow(0);
+    ready_mode = READY_LOW;
+    first = packets_accepted;
+    send(flow, 32, 1'b0, 1'b1);
+    wait_offered(flow);
+    send(flow, 16, 1'b1, 1'b1);
+    send(flow, 16, 1'b1, 1'b1);
+    wait_stream_sent(2000);
+    wait_cycles(40);
+    ready_mode = READY_HIGH;
+    wait_idle(4000);
+    expect_same_context(first, 3, "reuse_while_saving");
+  endtask
+
+  // M2, M3, C2: a packet of the flow swept over the cycles around its save,
+  // its restore and its save write
+  task automatic case_append_during_save();
+    for (int delay = -3; delay <= 16; delay++) begin
+      int flow;
+      flow = new_flow(delay & 1);
+      ready_mode = READY_LOW;
+      send(flow, 20, 1'b0, 1'b1);
+      wait_offered(flow);
+      if (delay < 0) begin
+        send(flow, 16, 1'b1, 1'b1);
+        wait_cycles(-delay);
+        ready_mode = READY_HIGH;
+      end else begin
+        ready_mode = READY_HIGH;
+        wait_cycles(delay);
+        send(flow, 16, 1'b1, 1'b1);
+      end
+      wait_idle(4000);
+    end
+  endtask
+
+  // M4: a packet sent after the clear of a resident flow starts at offset 0
+  task automatic case_clear_then_packet();
+    int flow;
+    flow = new_flow(1);
+    ready_mode = READY_LOW;
+    send(flow, 64, 1'b1, 1'b1);
+    send(flow, 64, 1'b1, 1'b1);
+    wait_offered(flow);
+    wait_stream_sent(2000);
+    clear_in_window(flow);
+    send(flow, 32, 1'b1, 1'b1);
+    wait_cycles(40);
+    ready_mode = READY_HIGH;
+    wait_idle(4000);
+  endtask
+
+  // M5: a packet appended before the clear keeps the old offsets
+  task automatic case_clear_after_append();
+    int flow;
+    flow = new_flow(0);
+    ready_mode = READY_LOW;
+    send(flow, 24, 1'b0, 1'b1);
+    wait_offered(flow);
+    send(flow, 16, 1'b1, 1'b1);
+    wait_stream_sent(2000);
+    clear_in_window(flow);
+    ready_mode = READY_HIGH;
+    send(flow, 24, 1'b1, 1'b1);
+    wait_idle(4000);
+  endtask
+
+  // M6: one flow moving between lanes under back-pressure. A round starts
+  // drained, and k blockers take the first k contexts, so the flow lands in
+  // lane k.
+  task automatic case_backpressure_flow_hop();
+    int lanes;
+    int blockers [4];
+    for (int i = 0; i < 4; i++) blockers[i] = new_flow(i & 1);
+    order_flow = new_flow(1);
+    burst_low_max  = 100;
+    burst_high_max = 20;
+    for (int round = 0; round < 8; round++) begin
+      ready_mode = READY_LOW;
+      for (int i = 0; i < round % 4; i++) send(blockers[i], 64, 1'b1, 1'b1);
+      send(order_flow, 40, 1'b1, 1'b1);
+      drain_round();
+    end
+    lanes = 0;
+    for (int lane = 0; lane < 4; lane++) lanes += order_lanes[lane];
+    $display("model_cases: backpressure_flow_hop used %0d lanes, %0d lane changes", lanes, order_lane_moves);
+    if (lanes < 2) fail("backpressure_flow_hop: the flow never moved to another lane");
+    order_flow = -1;
+  endtask
+
+  // M7: with every context holding two flows a new flow waits
+  task automatic case_third_flow_held();
+    int     flow;
+    int     held;
+    longint start;
+    ready_mode = READY_LOW;
+    for (int i = 0; i < 32; i++) send(new_flow(i & 1), 16, 1'b0, 1'b1);
+    flow = new_flow(0);
+    send(flow, 16, 1'b1, 1'b1);
+    start = cycle;
+    held  = 0;
+    while (cycle - start < 400) begin
+      @(posedge core_clk);
+      if (beat_queue.size() > 0 || driving) held++;
+    end
+    $display("model_cases: third_flow_held kept the new flow out for %0d of 400 cycles", held);
+    ready_mode = READY_HIGH;
+    wait_idle(8000);
+  endtask
+
+  // C1: 16-byte packets of flows of one bank, so saves and restores alternate
+  task automatic case_grant_port_spacing();
+    int flows [20];
+    for (int i = 0; i < 20; i++) flows[i] = new_flow(0);
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 20; i++) send(flows[i], 16, 1'b1, 1'b0);
+    end
+    wait_idle(8000);
+  endtask
+
+  // C5: new even and odd flows back to back, restored from both banks
+  task automatic case_restore_both_banks();
+    int flows [24];
+    for (int i = 0; i < 24; i++) flows[i] = new_flow(i & 1);
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 24; i++) send(flows[i], 16, 1'b1, 1'b0);
+    end
+    wait_idle(8000);
+  endtask
+
+  // C3: the clear swept over the cycles around the save of its flow
+  task automatic case_clear_on_save_write();
+    for (int shift = -6; shift <= 14; shift += 2) begin
+      int flow;
+      flow = new_flow(shift & 2 ? 1 : 0);
+      ready_mode = READY_LOW;
+      send(flow, 20, 1'b0, 1'b1);
+      wait_offered(flow);
+      fork
+        begin
+          wait_cycles(shift < 0 ? -shift : 0);
+          clear_in_window(flow);
+        end
+        begin
+          wait_cycles(shift > 0 ? shift : 0);
+          ready_mode = READY_HIGH;
+        end
+      join
+      send(flow, 20, 1'b1, 1'b1);
+      wait_idle(4000);
+    end
+  endtask
+
+  // C4: the clear of a stored flow and its first beat in about one cycle
+  task automatic case_clear_with_first_beat();
+    for (int delay = 0; delay <= 12; delay++) begin
+      int flow;
+      flow = new_flow(delay & 1);
+      send(flow, 20, 1'b0, 1'b1);
+      wait_idle(4000);
+      wait_cycles(40);
+      fork
+        clear_in_window(flow);
+        begin
+          wait (apb.psel);
+          wait_cycles(delay);
+          send(flow, 20, 1'b1, 1'b1);
+        end
+      join
+      wait_stream_sent(2000);
+      send(flow, 20, 1'b1, 1'b1);
+      wait_idle(4000);
+    end
+    $display("model_cases: clear_with_first_beat took the packet as old %0d times and fresh %0d times",
+             forks_old, forks_fresh);
+  endtask
+
+  task automatic case_done(string name);
+    $display("model_cases: %-48s checked, %0d records so far, %0d errors", name, records_seen, error_count);
+  endtask
+
+  task automatic test_model_cases();
+    load_tables("a", 1'b0);
+    counter_baseline();
+    start_traffic();
+    case_reuse_while_saving();
+    case_done("M1 reuse_while_saving");
+    case_append_during_save();
+    case_done("M2 append_during_save, M3, C2 (sweep)");
+    case_clear_then_packet();
+    case_done("M4 clear_then_packet");
+    case_clear_after_append();
+    case_done("M5 clear_after_append");
+    case_backpressure_flow_hop();
+    case_done("M6 backpressure_flow_hop");
+    case_third_flow_held();
+    case_done("M7 third_flow_held");
+    case_grant_port_spacing();
+    case_done("C1 grant_port_spacing");
+    case_clear_on_save_write();
+    case_done("C3 clear_on_save_write (sweep)");
+    case_clear_with_first_beat();
+    case_done("C4 clear_with_first_beat (sweep)");
+    case_restore_both_banks();
+    case_done("C5 restore_both_banks");
+    finish_stream(8000);
+    for (int flow = 256; flow < next_case_flow && flow < 512; flow += 17) registers.check_flow(flow);
+    $display("model_cases: %0d flows, %0d packets, %0d records", next_case_flow - 256, packets_accepted, records_seen);
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+  initial begin
+    for (int lane = 0; lane < 4; lane++) begin
+      records_per_lane[lane] = 0;
+      order_lanes[lane]      = 1'b0;
+    end
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 1.176;
+    case (test_name)
+      "core_reset", "apb_reset": apb_period_ns = 10.0;
+      default:                                               apb_period_ns = core_period_ns;
+    endcase
+    $display("test %s: core_clk %0.3f ns, apb_clk %0.3f ns", test_name, core_period_ns, apb_period_ns);
+
+    case (test_name)
+      "workload", "long_packets", "short_packets", "recurrence", "backpressure", "order",
+      "offset_wrap", "table_load", "core_reset", "apb_reset", "flow_clear", "model_cases": begin
+        bring_up();
+        test_ready = 1'b1;
+      end
+      default: begin
+        fail({"unknown test ", test_name});
+        finish_run();
+      end
+    endcase
+  end
+
+  function automatic void finish_run();
+    $display("APB transfers served in %0d to %0d cycles", registers.shortest, registers.longest);
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", error_count);
+    bench_done = 1'b1;
+    $finish;
+  endfunction
+
+  // One process per test keeps each generated function small
+  initial begin
+    wait (test_ready);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    string figure;
+    wait (test_ready);
+    figure = "";
+    case (test_name)
+      "long_packets":  figure = "long_packet_bytes_per_kcycle";
+      "short_packets": figure = "short_packet_bytes_per_kcycle";
+      "recurrence":    figure = "recurrence_bytes_per_kcycle";
+      default:         figure = "";
+    endcase
+    if (figure != "") begin
+      test_rate(test_name, figure);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "order") begin
+      test_order();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "offset_wrap") begin
+      test_offset_wrap();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "table_load") begin
+      test_table_load();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "apb_reset") begin
+      test_apb_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "flow_clear") begin
+      test_flow_clear();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "model_cases") begin
+      test_model_cases();
+      finish_run();
+    end
+  end
+
+endmodule
