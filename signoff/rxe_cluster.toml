@@ -1,0 +1,68 @@
+# ============================================================================
+# rxe_cluster.toml : sign-off configuration of the cluster top
+# ============================================================================
+
+include  = "signoff/rxe_cluster.limits.toml"
+design   = "designs/rxe_cluster.json"
+patience = 4
+
+[files]
+synth = "build/rxe_cluster/results/asap7/rxe_cluster/base/1_2_yosys.v"
+odb   = "build/rxe_cluster/results/asap7/rxe_cluster/base/6_final.odb"
+gds   = "build/rxe_cluster/results/asap7/rxe_cluster/base/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["flow/cluster/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/cluster/shift.sdc"]
+
+# ============================================================================
+# Hardened lane and macros
+# ============================================================================
+
+[[macro]]
+name  = "rxe_lane"
+lef   = "build/rxe_lane/abstract/rxe_lane.lef"
+gds   = "build/rxe_lane/results/asap7/rxe_lane/base/6_final.gds"
+lib   = { slow = "build/rxe_lane/abstract/rxe_lane_slow.lib", typical = "build/rxe_lane/abstract/rxe_lane_typical.lib", fast = "build/rxe_lane/abstract/rxe_lane_fast.lib" }
+model = ["rtl/lane/rxe_lane.sv"]
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["rtl/macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched into chains after synthesis"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+[power]
+workload = "test=workload"
