@@ -81,11 +81,7 @@ module rxe_context_port #(
   localparam logic [1:0] STAGE_EMPTY     = 2'd0;
   localparam logic [1:0] STAGE_REQUESTED = 2'd1;
   localparam logic [1:0] STAGE_FULL      = 2'd2;
-
-  localparam logic [1:0] SAVE_FREE  = 2'd0;
-  localparam logic [1:0] SAVE_DRAIN = 2'd1;
-  localparam logic [1:0] SAVE_COUNT = 2'd2;
-  localparam logic [1:0] SAVE_OFFER = 2'd3;
+  localparam logic [1:0] STAGE_SAVE      = 2'd3;
 
   // ==========================================================================
   // Input registers
@@ -164,10 +160,53 @@ module rxe_context_port #(
   end
 
   // ==========================================================================
-  // Restore staging
+  // Context decision
   // ==========================================================================
-  // A context word with valid clear is staged as zero, which is the state of
-  // a new flow.
+  // Taken for the context in stage 3, after its byte has stepped. A switch
+  // loads the staged flow in time for the next byte, and the state it
+  // leaves goes into the staging register that was just emptied, so the
+  // switch never waits for the save port.
+  logic [1:0] stage_state [CONTEXTS];
+  logic [8:0] stage_flow  [CONTEXTS];
+  logic [8:0] flow        [CONTEXTS];
+  logic [3:0] resident;
+  logic [3:0] capture;
+  logic       staged;
+  logic       drained;
+  logic       idle_save;
+
+  assign staged        = stage_state[context_s3] == STAGE_FULL;
+  assign switch_select = byte_available[context_s3] && flow_starts[context_s3] && staged;
+  assign switch_load   = !freeze && switch_select;
+  assign fetch         = !freeze
+                      && byte_available[context_s3]
+                      && (!flow_starts[context_s3] || staged);
+
+  // Out of data at a packet end
+  assign drained   = !byte_available[context_s3]
+                  && !packet_open[context_s3]
+                  && !beat_arriving[context_s3];
+  assign idle_save = !freeze
+                  && resident[context_s3]
+                  && drained
+                  && stage_state[context_s3] == STAGE_EMPTY;
+
+  always_comb begin
+    capture       = '0;
+    flow_released = '0;
+    capture[context_s3]       = (switch_load || idle_save) && resident[context_s3];
+    flow_released[context_s3] = idle_save;
+  end
+
+  assign context_flow = flow[context_s3];
+
+  // ==========================================================================
+  // Staging registers
+  // ==========================================================================
+  // Each holds a restored word until the switch, or the state of the flow
+  // that the context left until that save is copied to the save register.
+  // A context word with valid clear is staged as zero, the state of a new
+  // flow.
   logic [8:0]           stage_head   [CONTEXTS];
   logic [21:0]          stage_offset [CONTEXTS];
   logic                 word_valid;
@@ -177,11 +216,13 @@ module rxe_context_port #(
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_staging
     logic                 stage_clock;
     logic                 stage_enable;
+    logic                 stage_load;
     logic [POSITIONS-1:0] active_q;
     logic [8:0]           head_q;
     logic [21:0]          offset_q;
 
-    assign stage_enable = context_word && restore_context_q == 2'(c);
+    assign stage_load   = context_word && restore_context_q == 2'(c);
+    assign stage_enable = stage_load || capture[c];
 
     rxe_clock_gate u_stage_gate (
       .clk        (core_clk),
@@ -191,7 +232,11 @@ module rxe_context_port #(
     );
 
     always_ff @(posedge stage_clock) begin
-      if (word_valid) begin
+      if (capture[c]) begin
+        active_q <= after_active;
+        head_q   <= after_head;
+        offset_q <= after_offset;
+      end else if (word_valid) begin
         active_q <= restore_data_q[POSITIONS-1:0];
         head_q   <= restore_data_q[264:256];
         offset_q <= restore_data_q[286:265];
@@ -211,46 +256,6 @@ module rxe_context_port #(
   assign load_offset = stage_offset[context_s3];
 
   // ==========================================================================
-  // Context decision
-  // ==========================================================================
-  // Taken for the context in stage 3, after its byte has stepped. A switch
-  // loads the staged flow in time for the next byte, so no turn is lost.
-  logic [1:0] stage_state  [CONTEXTS];
-  logic [8:0] stage_flow   [CONTEXTS];
-  logic [8:0] flow         [CONTEXTS];
-  logic [3:0] resident;
-  logic [1:0] save_phase;
-  logic       save_free;
-  logic       staged;
-  logic       can_switch;
-  logic       drained;
-  logic       idle_save;
-  logic       take_save;
-
-  assign save_free     = save_phase == SAVE_FREE;
-  assign staged        = stage_state[context_s3] == STAGE_FULL;
-  assign can_switch    = staged && (!resident[context_s3] || save_free);
-  assign switch_select = byte_available[context_s3] && flow_starts[context_s3] && can_switch;
-  assign switch_load   = !freeze && switch_select;
-  assign fetch         = !freeze
-                      && byte_available[context_s3]
-                      && (!flow_starts[context_s3] || can_switch);
-
-  // Out of data at a packet end
-  assign drained   = !byte_available[context_s3]
-                  && !packet_open[context_s3]
-                  && !beat_arriving[context_s3];
-  assign idle_save = !freeze && resident[context_s3] && drained && save_free;
-  assign take_save = (switch_load && resident[context_s3]) || idle_save;
-
-  assign context_flow = flow[context_s3];
-
-  always_comb begin
-    flow_released = '0;
-    flow_released[context_s3] = idle_save;
-  end
-
-  // ==========================================================================
   // Restore requests
   // ==========================================================================
   // A flow whose save is still in the save register is not requested until
@@ -260,9 +265,10 @@ module rxe_context_port #(
   logic [3:0] eligible;
   logic       pick;
   logic [1:0] pick_context;
+  logic       save_busy;
   logic       save_held;
 
-  assign save_held = !save_free && !save_kind;
+  assign save_held = save_busy && !save_kind;
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
@@ -305,6 +311,9 @@ module rxe_context_port #(
   // ==========================================================================
   // Context state
   // ==========================================================================
+  logic       copy;
+  logic [1:0] copy_context;
+
   always_ff @(posedge core_clk) begin
     for (int c = 0; c < CONTEXTS; c++) begin
       if (!reset_n) begin
@@ -322,7 +331,11 @@ module rxe_context_port #(
           stage_state[c] <= STAGE_REQUESTED;
         end else if (context_word && restore_context_q == 2'(c)) begin
           stage_state[c] <= STAGE_FULL;
+        end else if (capture[c]) begin
+          stage_state[c] <= STAGE_SAVE;
         end else if (switch_load && context_s3 == 2'(c)) begin
+          stage_state[c] <= STAGE_EMPTY;
+        end else if (copy && copy_context == 2'(c)) begin
           stage_state[c] <= STAGE_EMPTY;
         end
 
@@ -335,6 +348,7 @@ module rxe_context_port #(
     end
   end
 
+  // The flow numbers swap at a switch, as the state does.
   always_ff @(posedge core_clk) begin
     for (int c = 0; c < CONTEXTS; c++) begin
       if (new_flow_valid && new_flow_context == 2'(c)) begin
@@ -343,6 +357,8 @@ module rxe_context_port #(
 
       if (pick && pick_context == 2'(c)) begin
         stage_flow[c] <= want_flow[c];
+      end else if (capture[c]) begin
+        stage_flow[c] <= flow[c];
       end
 
       if (switch_load && context_s3 == 2'(c)) begin
@@ -354,18 +370,24 @@ module rxe_context_port #(
   // ==========================================================================
   // Record accounting
   // ==========================================================================
-  // Records of one context leave in order, so once the records of the saved
-  // flow have been counted, that many sent pulses clear them.
+  // Records of one context leave in order, so once the records of the held
+  // flow have been counted, that many sent pulses clear them. The drain step
+  // waits for one unfrozen cycle after the capture, by which time every
+  // record of the flow's last byte has entered the FIFO.
   logic [5:0] outstanding      [CONTEXTS];
   logic [5:0] outstanding_next [CONTEXTS];
-  logic [5:0] save_left;
-  logic [5:0] save_left_next;
+  logic [3:0] sent;
+  logic [3:0] draining;
+  logic [5:0] save_left        [CONTEXTS];
+  logic [5:0] save_left_next   [CONTEXTS];
+  logic [3:0] save_ready;
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
+      sent[c]             = record_sent_q && record_sent_context_q == 2'(c);
       outstanding_next[c] = outstanding[c]
                           + {5'd0, record_push && record_push_context == 2'(c)}
-                          - {5'd0, record_sent_q && record_sent_context_q == 2'(c)};
+                          - {5'd0, sent[c]};
     end
   end
 
@@ -379,15 +401,41 @@ module rxe_context_port #(
     end
   end
 
-  assign save_left_next = save_left
-                        - {5'd0, record_sent_q && record_sent_context_q == save_context};
+  // The count stops at zero because the new flow's records follow.
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      save_left_next[c] = save_left[c] - {5'd0, sent[c] && save_left[c] != 6'd0};
+      save_ready[c]     = stage_state[c] == STAGE_SAVE
+                       && !draining[c]
+                       && save_left_next[c] == 6'd0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (!reset_n) begin
+        draining[c] <= 1'b0;
+      end else if (capture[c]) begin
+        draining[c] <= 1'b1;
+      end else if (!freeze) begin
+        draining[c] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (draining[c]) begin
+        save_left[c] <= outstanding_next[c];
+      end else begin
+        save_left[c] <= save_left_next[c];
+      end
+    end
+  end
 
   // ==========================================================================
   // Save register
   // ==========================================================================
-  // The drain step waits for one unfrozen cycle after the snapshot, by which
-  // time every record of the flow's last byte has entered the FIFO.
-  logic                 offer;
   logic                 save_clock;
   logic                 save_load;
   logic [POSITIONS-1:0] save_active;
@@ -395,44 +443,25 @@ module rxe_context_port #(
   logic [21:0]          save_offset;
   logic                 save_word_valid;
 
-  assign offer = (save_phase == SAVE_COUNT && save_left_next == 6'd0) || readback_active;
-
-  always_ff @(posedge core_clk) begin
-    if (!reset_n) begin
-      save_phase <= SAVE_FREE;
-    end else begin
-      case (save_phase)
-        SAVE_FREE: begin
-          if (readback_active) begin
-            save_phase <= SAVE_OFFER;
-          end else if (take_save) begin
-            save_phase <= SAVE_DRAIN;
-          end
-        end
-        SAVE_DRAIN: begin
-          if (!freeze) begin
-            save_phase <= SAVE_COUNT;
-          end
-        end
-        SAVE_COUNT: begin
-          if (offer) begin
-            save_phase <= SAVE_OFFER;
-          end
-        end
-        default: begin
-          if (save_grant_q) begin
-            save_phase <= SAVE_FREE;
-          end
-        end
-      endcase
+  always_comb begin
+    copy_context = '0;
+    for (int c = CONTEXTS - 1; c >= 0; c--) begin
+      if (save_ready[c]) begin
+        copy_context = 2'(c);
+      end
     end
   end
 
+  assign copy      = !save_busy && !readback_active && save_ready != 4'd0;
+  assign save_load = copy || readback_active;
+
   always_ff @(posedge core_clk) begin
-    if (save_phase == SAVE_DRAIN) begin
-      save_left <= outstanding_next[save_context];
-    end else begin
-      save_left <= save_left_next;
+    if (!reset_n) begin
+      save_busy <= 1'b0;
+    end else if (save_load) begin
+      save_busy <= 1'b1;
+    end else if (save_grant_q) begin
+      save_busy <= 1'b0;
     end
   end
 
@@ -443,7 +472,7 @@ module rxe_context_port #(
     end else if (save_valid) begin
       save_valid <= !save_grant;
     end else begin
-      save_valid <= offer;
+      save_valid <= save_load;
     end
   end
 
@@ -452,14 +481,12 @@ module rxe_context_port #(
       save_kind    <= 1'b1;
       save_context <= '0;
       save_flow    <= '0;
-    end else if (take_save) begin
+    end else if (copy) begin
       save_kind    <= 1'b0;
-      save_context <= context_s3;
-      save_flow    <= flow[context_s3];
+      save_context <= copy_context;
+      save_flow    <= stage_flow[copy_context];
     end
   end
-
-  assign save_load = take_save || readback_active;
 
   rxe_clock_gate u_save_gate (
     .clk        (core_clk),
@@ -475,9 +502,9 @@ module rxe_context_port #(
       save_offset     <= '0;
       save_word_valid <= 1'b0;
     end else begin
-      save_active     <= after_active;
-      save_head       <= after_head;
-      save_offset     <= after_offset;
+      save_active     <= staging_active[POSITIONS*copy_context +: POSITIONS];
+      save_head       <= stage_head[copy_context];
+      save_offset     <= stage_offset[copy_context];
       save_word_valid <= 1'b1;
     end
   end
