@@ -135,7 +135,10 @@ record is ever dropped.
 
 Records of one flow leave in stream order: by offset, and within one byte
 the head record before tail records, tail records lowest position first.
-The order of records of different flows is free.
+Records of different flows from different lanes are merged in round-robin
+order of lanes: when several lanes have a record waiting, the next one is
+taken from the first of them after the lane taken last. The order of
+records of different flows is otherwise free.
 
 3. Registers
 ============
