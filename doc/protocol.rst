@@ -70,7 +70,7 @@ the slot is freed by a later save.
 
 A ``packet_done`` pulse that finds no slot with a nonzero count, and a save
 write whose flow has no slot in the saving context, are protocol errors.
-The testbench must flag both.
+The dispatcher carries an assertion for each.
 
 3. Packet placement
 ===================
@@ -83,13 +83,25 @@ follows.
   appended to that context.
 * If the flow is resident in any other way, the packet waits. The stream is
   held until the slot is freed or the condition above holds.
-* If the flow is not resident, the candidates are the contexts that have a
-  credit and an empty slot 1. The packet goes to the candidate with the
-  most credits. Ties go to the lowest index ``4*context + lane``, so that
-  consecutive new flows spread over the lanes. With no candidate the
-  packet waits.
+* If the flow is not resident, the packet goes to the context chosen in
+  the cycle before, provided that this context still has a credit and an
+  empty slot 1. Otherwise the packet waits.
 * No packet is placed in a cycle in which a flow clear is applied. The
   clear is therefore always ordered before the packet.
+
+The context for a new flow is chosen one cycle ahead from the registered
+table and credits of that cycle. The candidates are the contexts that have
+a credit and an empty slot 1, and the choice is the candidate with the most
+credits. Ties go to the lowest index ``4*context + lane``, so that
+consecutive new flows spread over the lanes. A context in which a packet is
+placed in the choosing cycle is left out of the choice. With no candidate
+no context is chosen and the next first beat of a new flow waits.
+
+The check at use fails only when the chosen context spends its last credit
+in the choosing cycle, on an append or on a later beat of the current
+packet. The packet then waits one cycle, and the next choice cannot name
+that context. The choice affects only the rate, because the ownership rules
+hold for any context that has a credit and an empty slot 1.
 
 A flow that is waiting for its own save never blocks the save, because a
 context saves without help from the stream. Every wait therefore ends once
@@ -102,8 +114,10 @@ The lane follows the rules of the interface datasheet, section 6. The
 dispatcher and the store depend on the following points, which the lane
 must meet exactly.
 
-* A context holds at most two flows: one live or being saved, and one
-  staged. It has one save register and one restore staging register.
+* A context holds at most two flows: one live, and one staged or being
+  saved. Its one staging register holds either the staged restore or the
+  flow just left, until that flow's save moves to the lane's single save
+  register.
 * A context has at most one restore outstanding. The staged restore is
   requested only after the live context is loaded, because
   ``restore_context`` alone steers the returning word.
@@ -266,8 +280,8 @@ the last column.
    ==== ======================================= ================ ==========================================
 
 The context choice of section 3 is a decision and no counterexample. The
-message model allows any candidate with the most credits, so the result
-holds for every tie order.
+message model allows any candidate, so the result holds for every choice
+rule and tie order.
 
 8.1 Testbench scenarios
 -----------------------

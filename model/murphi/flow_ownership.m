@@ -270,17 +270,13 @@ ruleset l : lane_t; c : context_t do
     undefine head.flow;
   end;
 
-  -- Ties are broken in any order here so that lanes and contexts stay symmetric.
+  -- Any candidate may be chosen. The RTL picks by the credits of the cycle
+  -- before, which is not always the most now, so the model leaves it open.
   rule "dispatch to new context"
     head.valid
     & !resident(head.flow)
     & queued_beats(l, c) < CREDITS
     & queued_flows(l, c) < 2
-    & forall l2 : lane_t do forall c2 : context_t do
-        queued_beats(l2, c2) = CREDITS
-        | queued_flows(l2, c2) = 2
-        | queued_beats(l2, c2) >= queued_beats(l, c)
-      endforall endforall
   ==>
   var s : slot_t;
   begin
