@@ -94,7 +94,7 @@ table and credits of that cycle. The candidates are the contexts that have
 a credit and an empty slot 1, and the choice is the candidate with the most
 credits. Ties go to the lowest index ``4*context + lane``, so that
 consecutive new flows spread over the lanes. A context in which a packet is
-placed in the choosing cycle is left out of the choice. With no candidate
+placed or appended in the choosing cycle is left out of the choice. With no candidate
 no context is chosen and the next first beat of a new flow waits.
 
 The check at use fails only when the chosen context spends its last credit

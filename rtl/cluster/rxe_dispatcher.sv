@@ -206,128 +206,204 @@ module rxe_dispatcher (
   assign head_sop   = queue_sop[queue_read];
   assign head_eop   = queue_eop[queue_read];
 
+  // Flow of the beat that becomes the head once the current head is taken
+  logic [1:0] queue_after;
+  logic [8:0] follow_flow;
+
+  assign queue_after = queue_read == 2'(QUEUE_DEPTH - 1) ? 2'd0 : queue_read + 2'd1;
+  assign follow_flow = queue_count >= 2'd2 ? queue_flow[queue_after] : in_flow;
+
   // ==========================================================================
   // Residency table and credits
   // ==========================================================================
   // Context index 4*context+lane, slot 0 older
-  logic                              slot_valid         [CONTEXTS][SLOTS];
-  logic [8:0]                        slot_flow          [CONTEXTS][SLOTS];
-  logic [3:0]                        slot_packets       [CONTEXTS][SLOTS];
-  logic                              slot_clear_pending [CONTEXTS][SLOTS];
-  logic [3:0]                        credit             [CONTEXTS];
+  logic                           slot_valid         [CONTEXTS][SLOTS];
+  logic [8:0]                     slot_flow          [CONTEXTS][SLOTS];
+  logic [3:0]                     slot_packets       [CONTEXTS][SLOTS];
+  logic                           slot_clear_pending [CONTEXTS][SLOTS];
 
-  logic [CONTEXTS-1:0]               credit_return;
-  logic [CONTEXTS-1:0]               done_pulse;
-  logic [CONTEXTS-1:0]               has_credit;
-  logic [CONTEXTS-1:0][LEVELS:1]     credit_level;
+  // Credits are kept as a thermometer code, bit v set for v or more credits
+  logic [CONTEXTS-1:0][LEVELS:1]  credit_level;
+  logic [CONTEXTS-1:0]            credit_return;
+  logic [CONTEXTS-1:0]            done_pulse;
+  logic [CONTEXTS-1:0]            has_credit;
+  logic [CONTEXTS-1:0]            slot1_free;
 
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++) begin
       credit_return[i] = beat_credit[i % 4][i / 4];
       done_pulse[i]    = packet_done[i % 4][i / 4];
-      has_credit[i]    = credit[i] != 4'd0;
-      for (int v = 1; v <= LEVELS; v++) begin
-        credit_level[i][v] = credit[i] >= 4'(v);
-      end
+      has_credit[i]    = credit_level[i][1];
+      slot1_free[i]    = !slot_valid[i][1];
     end
   end
 
   // ==========================================================================
   // Placement of the head packet
   // ==========================================================================
+  // head_match is the lookup of the head flow in the registered table. It is
+  // computed one cycle ahead and corrected for the events of that cycle.
   logic [CONTEXTS-1:0][SLOTS-1:0] head_match;
-  logic                           head_resident;
+  logic [CONTEXTS-1:0][SLOTS-1:0] append_slot;
   logic [CONTEXTS-1:0]            append_ready;
-  logic [CONTEXTS-1:0]            candidate;
+  logic                           head_resident;
 
   always_comb begin
-    head_resident = 1'b0;
     for (int i = 0; i < CONTEXTS; i++) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        head_match[i][s] = slot_valid[i][s] && slot_flow[i][s] == head_flow;
-        head_resident    = head_resident || head_match[i][s];
-      end
-
-      if (slot_valid[i][1]) begin
-        append_ready[i] = head_match[i][1] && !slot_clear_pending[i][1] && has_credit[i];
-      end else begin
-        append_ready[i] = head_match[i][0] && !slot_clear_pending[i][0] && has_credit[i];
-      end
-
-      candidate[i] = has_credit[i] && !slot_valid[i][1];
+      append_slot[i][1] = head_match[i][1] && !slot_clear_pending[i][1] && has_credit[i];
+      append_slot[i][0] = head_match[i][0] && !slot_valid[i][1] && !slot_clear_pending[i][0] && has_credit[i];
+      append_ready[i]   = append_slot[i] != '0;
     end
+    head_resident = head_match != '0;
   end
 
-  // Candidate with the most credits, then the lowest index
-  logic [LEVELS+1:1]   level_present;
-  logic [LEVELS:1]     level_top;
-  logic [CONTEXTS-1:0] best;
-  logic [CONTEXTS-1:0] place_select;
-  logic                best_seen;
+  // Candidate chosen in the previous cycle, checked against this cycle's table
+  logic [CONTEXTS-1:0] place_candidate;
+  logic [3:0]          place_index;
+  logic [CONTEXTS-1:0] place_ready;
+  logic                place_ok;
 
-  always_comb begin
-    level_present = '0;
-    for (int v = 1; v <= LEVELS; v++) begin
-      for (int i = 0; i < CONTEXTS; i++) begin
-        level_present[v] = level_present[v] || (candidate[i] && credit_level[i][v]);
-      end
-    end
-
-    for (int v = 1; v <= LEVELS; v++) begin
-      level_top[v] = level_present[v] && !level_present[v + 1];
-    end
-
-    for (int i = 0; i < CONTEXTS; i++) begin
-      best[i] = candidate[i] && (credit_level[i] & level_top) != '0;
-    end
-
-    best_seen = 1'b0;
-    for (int i = 0; i < CONTEXTS; i++) begin
-      place_select[i] = best[i] && !best_seen;
-      best_seen       = best_seen || best[i];
-    end
-  end
+  assign place_ready = place_candidate & has_credit & slot1_free;
+  assign place_index = index_of(place_candidate);
+  assign place_ok    = place_ready != '0;
 
   // Decision
-  logic [CONTEXTS-1:0] sop_select;
-  logic [3:0]          sop_target;
-  logic [3:0]          stream_target;
-  logic                take_sop;
-  logic                take_body;
-  logic [3:0]          take_target;
-  logic [CONTEXTS-1:0] consume;
-  logic [CONTEXTS-1:0] append_now;
-  logic [CONTEXTS-1:0] place_now;
-
-  assign sop_select = head_resident ? append_ready : place_select;
-
-  always_comb begin
-    sop_target = '0;
-    for (int i = 0; i < CONTEXTS; i++) begin
-      if (sop_select[i]) begin
-        sop_target = sop_target | 4'(i);
-      end
-    end
-  end
+  logic                           sop_ready;
+  logic [CONTEXTS-1:0]            sop_select;
+  logic [3:0]                     append_index;
+  logic [3:0]                     sop_target;
+  logic [CONTEXTS-1:0]            stream_select;
+  logic [3:0]                     stream_target;
+  logic                           take_sop;
+  logic                           take_body;
+  logic [3:0]                     take_target;
+  logic                           placed;
+  logic [CONTEXTS-1:0]            consume;
+  logic [CONTEXTS-1:0]            place_now;
+  logic [CONTEXTS-1:0][SLOTS-1:0] append_hit;
 
   // A flow clear is applied before any first beat, so no first beat is
   // taken in the cycle of a clear, whichever flow it names.
-  assign take_sop    = head_valid && head_sop && !flow_clear_valid && sop_select != '0;
-  assign take_body   = head_valid && !head_sop && has_credit[stream_target];
-  assign take        = take_sop || take_body;
-  assign take_target = head_sop ? sop_target : stream_target;
+  assign sop_ready  = head_valid && head_sop && !flow_clear_valid;
+  assign sop_select = head_resident ? append_ready : place_ready;
+  assign placed     = sop_ready && !head_resident && place_ok;
+  assign take_sop   = sop_ready && sop_select != '0;
+  assign take_body  = head_valid && !head_sop && (stream_select & has_credit) != '0;
+  assign take       = take_sop || take_body;
 
+  assign append_index = index_of(append_ready);
+  assign sop_target   = head_resident ? append_index : place_index;
+  assign take_target  = head_sop ? sop_target : stream_target;
+
+  // Per-context terms do not wait for take_sop, because a ready context
+  // already implies that the first beat is taken.
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++) begin
-      consume[i]    = take_sop ? sop_select[i] : take_body && stream_target == 4'(i);
-      append_now[i] = take_sop && head_resident && sop_select[i];
-      place_now[i]  = take_sop && !head_resident && sop_select[i];
+      place_now[i]     = sop_ready && !head_resident && place_ready[i];
+      append_hit[i][0] = sop_ready && append_slot[i][0];
+      append_hit[i][1] = sop_ready && append_slot[i][1];
+      consume[i]       = place_now[i]
+                      || (sop_ready && append_ready[i])
+                      || (head_valid && !head_sop && stream_select[i] && has_credit[i]);
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (take_sop) begin
+      stream_select <= sop_select;
       stream_target <= sop_target;
+    end
+  end
+
+  // ==========================================================================
+  // Candidate for the next cycle
+  // ==========================================================================
+  // Most credits first, then the lowest index. The index order is resolved
+  // in groups of four contexts to keep the prefix terms narrow.
+  function automatic logic [CONTEXTS-1:0] most_credits(
+    input logic [CONTEXTS-1:0]           pool,
+    input logic [CONTEXTS-1:0][LEVELS:1] level
+  );
+    logic [LEVELS:1][CONTEXTS-1:0] level_pool;
+    logic [LEVELS:1][3:0]          group_present;
+    logic [LEVELS:1][CONTEXTS-1:0] level_first;
+    logic [LEVELS+1:1]             present;
+    logic [CONTEXTS-1:0]           best;
+
+    for (int v = 1; v <= LEVELS; v++) begin
+      for (int i = 0; i < CONTEXTS; i++) begin
+        level_pool[v][i] = pool[i] && level[i][v];
+      end
+      for (int g = 0; g < 4; g++) begin
+        group_present[v][g] = level_pool[v][4 * g +: 4] != '0;
+      end
+    end
+
+    present[LEVELS+1] = 1'b0;
+    for (int v = 1; v <= LEVELS; v++) begin
+      present[v] = group_present[v] != '0;
+      for (int i = 0; i < CONTEXTS; i++) begin
+        level_first[v][i] = level_pool[v][i]
+                         && (level_pool[v][4 * (i / 4) +: 4] & 4'((32'd1 << (i % 4)) - 1)) == '0
+                         && (group_present[v] & 4'((32'd1 << (i / 4)) - 1)) == '0;
+      end
+    end
+
+    best = '0;
+    for (int v = 1; v <= LEVELS; v++) begin
+      if (present[v] && !present[v + 1]) begin
+        best = best | level_first[v];
+      end
+    end
+    return best;
+  endfunction
+
+  function automatic logic [3:0] index_of(input logic [CONTEXTS-1:0] select);
+    logic [3:0] index;
+
+    index = '0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      if (select[i]) begin
+        index = index | 4'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  // Most credits, lowest index on a tie. The context that takes a first beat
+  // in this cycle, placed or appended, is left out, because its count is one
+  // high. After an append the lane context can still be saving that flow and
+  // holds only one flow to restore, so no new flow may follow in the next
+  // beat. Each case has its own choice to keep the masks off the late terms.
+  logic [CONTEXTS-1:0] pool;
+  logic [CONTEXTS-1:0] resident_context;
+  logic [CONTEXTS-1:0] best_all;
+  logic [CONTEXTS-1:0] best_not_placed;
+  logic [CONTEXTS-1:0] best_not_appended;
+  logic                appended;
+
+  always_comb begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      resident_context[i] = head_match[i] != '0;
+    end
+  end
+
+  assign pool              = has_credit & slot1_free;
+  assign best_all          = most_credits(pool, credit_level);
+  assign best_not_placed   = most_credits(pool & ~place_candidate, credit_level);
+  assign best_not_appended = most_credits(pool & ~resident_context, credit_level);
+
+  assign appended = sop_ready && append_ready != '0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n_sync) begin
+      place_candidate <= '0;
+    end else if (appended) begin
+      place_candidate <= best_not_appended;
+    end else if (placed) begin
+      place_candidate <= best_not_placed;
+    end else begin
+      place_candidate <= best_all;
     end
   end
 
@@ -349,29 +425,38 @@ module rxe_dispatcher (
   end
 
   // Save writes
-  logic [BANKS-1:0][3:0]       save_index;
-  logic [BANKS-1:0][SLOTS-1:0] save_found;
-  logic [BANKS-1:0]            save_missing;
-  logic [BANKS-1:0]            save_same_clear;
+  logic [BANKS-1:0][3:0]                     save_index;
+  logic [BANKS-1:0][CONTEXTS-1:0][SLOTS-1:0] save_match;
+  logic [BANKS-1:0]                          save_missing;
+  logic [BANKS-1:0]                          save_same_clear;
+  logic [BANKS-1:0]                          save_free_pending;
+  logic [BANKS-1:0]                          save_free;
+  logic [CONTEXTS-1:0][SLOTS-1:0]            save_hit;
 
-  // No first beat is taken while the slot has a pending clear or in a
-  // clear cycle, so the append term of the merged count is left out here.
+  // The answer is an OR over all slots rather than a mux by context, to keep
+  // save_write_clear short. No first beat is taken while the slot has a
+  // pending clear or in a clear cycle, so the merged count needs no append.
   always_comb begin
+    save_hit = '0;
     for (int b = 0; b < BANKS; b++) begin
-      save_index[b]      = {save_write_context[b], save_write_lane[b]};
-      save_same_clear[b] = flow_clear_valid && flow_clear_flow == save_write_flow[b];
-      save_write_clear[b] = 1'b0;
-      for (int s = 0; s < SLOTS; s++) begin
-        save_found[b][s] = slot_valid[save_index[b]][s]
-                        && slot_flow[save_index[b]][s] == save_write_flow[b];
-        if (save_write_valid[b]
-            && save_found[b][s]
-            && done_left_empty[save_index[b]][s]
-            && (slot_clear_pending[save_index[b]][s] || save_same_clear[b])) begin
-          save_write_clear[b] = 1'b1;
+      save_index[b]        = {save_write_context[b], save_write_lane[b]};
+      save_same_clear[b]   = flow_clear_valid && flow_clear_flow == save_write_flow[b];
+      save_free_pending[b] = 1'b0;
+      save_free[b]         = 1'b0;
+      for (int i = 0; i < CONTEXTS; i++) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          save_match[b][i][s]  = save_index[b] == 4'(i)
+                              && slot_valid[i][s]
+                              && slot_flow[i][s] == save_write_flow[b];
+          save_free_pending[b] = save_free_pending[b]
+                              || (save_match[b][i][s] && done_left_empty[i][s] && slot_clear_pending[i][s]);
+          save_free[b]         = save_free[b] || (save_match[b][i][s] && done_left_empty[i][s]);
+          save_hit[i][s]       = save_hit[i][s] || (save_write_valid[b] && save_match[b][i][s]);
         end
       end
-      save_missing[b] = save_write_valid[b] && save_found[b] == '0;
+      save_write_clear[b] = save_write_valid[b]
+                         && (save_free_pending[b] || (save_same_clear[b] && save_free[b]));
+      save_missing[b]     = save_write_valid[b] && save_match[b] == '0;
     end
   end
 
@@ -380,13 +465,12 @@ module rxe_dispatcher (
   logic                           clear_resident;
 
   always_comb begin
-    clear_resident = 1'b0;
     for (int i = 0; i < CONTEXTS; i++) begin
       for (int s = 0; s < SLOTS; s++) begin
         clear_match[i][s] = slot_valid[i][s] && slot_flow[i][s] == flow_clear_flow;
-        clear_resident    = clear_resident || clear_match[i][s];
       end
     end
+    clear_resident = clear_match != '0;
   end
 
   always_ff @(posedge core_clk) begin
@@ -404,16 +488,15 @@ module rxe_dispatcher (
   // ==========================================================================
   // Merged table update
   // ==========================================================================
-  logic       next_valid         [CONTEXTS][SLOTS];
-  logic [8:0] next_flow          [CONTEXTS][SLOTS];
-  logic [3:0] next_packets       [CONTEXTS][SLOTS];
-  logic       next_clear_pending [CONTEXTS][SLOTS];
-  logic [3:0] next_credit        [CONTEXTS];
-  logic       append_hit         [CONTEXTS][SLOTS];
-  logic       save_hit           [CONTEXTS][SLOTS];
-  logic       slot_kept          [CONTEXTS][SLOTS];
-  logic [3:0] merged_packets     [CONTEXTS][SLOTS];
-  logic       merged_pending     [CONTEXTS][SLOTS];
+  logic                           next_valid         [CONTEXTS][SLOTS];
+  logic [8:0]                     next_flow          [CONTEXTS][SLOTS];
+  logic [3:0]                     next_packets       [CONTEXTS][SLOTS];
+  logic                           next_clear_pending [CONTEXTS][SLOTS];
+  logic [CONTEXTS-1:0][LEVELS:1]  next_credit_level;
+  logic                           slot_kept          [CONTEXTS][SLOTS];
+  logic                           slot_both_kept     [CONTEXTS];
+  logic [3:0]                     merged_packets     [CONTEXTS][SLOTS];
+  logic                           merged_pending     [CONTEXTS][SLOTS];
   logic [CONTEXTS-1:0]            credit_overflow;
   logic [CONTEXTS-1:0][SLOTS-1:0] packets_overflow;
 
@@ -421,14 +504,6 @@ module rxe_dispatcher (
     for (int i = 0; i < CONTEXTS; i++) begin
       // Events on the two slots
       for (int s = 0; s < SLOTS; s++) begin
-        append_hit[i][s] = append_now[i] && (s == 1) == slot_valid[i][1];
-        save_hit[i][s]   = 1'b0;
-        for (int b = 0; b < BANKS; b++) begin
-          if (save_write_valid[b] && save_index[b] == 4'(i) && save_found[b][s]) begin
-            save_hit[i][s] = 1'b1;
-          end
-        end
-
         merged_packets[i][s]   = slot_packets[i][s]
                                - {3'd0, done_hit[i][s]}
                                + {3'd0, append_hit[i][s]};
@@ -437,6 +512,7 @@ module rxe_dispatcher (
                               && !(save_hit[i][s] && done_left_empty[i][s] && !append_hit[i][s]);
         packets_overflow[i][s] = append_hit[i][s] && slot_packets[i][s] == CREDITS;
       end
+      slot_both_kept[i] = slot_kept[i][0] && slot_kept[i][1];
 
       // Kept slots move down, and a placed flow takes the first free slot
       next_valid[i][0]         = slot_kept[i][0] || slot_kept[i][1] || place_now[i];
@@ -449,26 +525,33 @@ module rxe_dispatcher (
       next_clear_pending[i][0] = slot_kept[i][0] ? merged_pending[i][0]
                                : slot_kept[i][1] && merged_pending[i][1];
 
-      next_valid[i][1]         = (slot_kept[i][0] && slot_kept[i][1])
+      next_valid[i][1]         = slot_both_kept[i]
                               || ((slot_kept[i][0] || slot_kept[i][1]) && place_now[i]);
-      next_flow[i][1]          = slot_kept[i][0] && slot_kept[i][1] ? slot_flow[i][1] : head_flow;
-      next_packets[i][1]       = slot_kept[i][0] && slot_kept[i][1] ? merged_packets[i][1] : 4'd1;
-      next_clear_pending[i][1] = slot_kept[i][0] && slot_kept[i][1] && merged_pending[i][1];
+      next_flow[i][1]          = slot_both_kept[i] ? slot_flow[i][1] : head_flow;
+      next_packets[i][1]       = slot_both_kept[i] ? merged_packets[i][1] : 4'd1;
+      next_clear_pending[i][1] = slot_both_kept[i] && merged_pending[i][1];
 
-      next_credit[i]     = credit[i] + {3'd0, credit_return[i]} - {3'd0, consume[i]};
-      credit_overflow[i] = credit_return[i] && !consume[i] && credit[i] == CREDITS;
+      // Credits
+      if (credit_return[i] && !consume[i]) begin
+        next_credit_level[i] = {credit_level[i][LEVELS-1:1], 1'b1};
+      end else if (consume[i] && !credit_return[i]) begin
+        next_credit_level[i] = {1'b0, credit_level[i][LEVELS:2]};
+      end else begin
+        next_credit_level[i] = credit_level[i];
+      end
+      credit_overflow[i] = credit_return[i] && !consume[i] && credit_level[i][LEVELS];
     end
   end
 
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < CONTEXTS; i++) begin
       if (!core_rst_n_sync) begin
-        credit[i] <= CREDITS;
+        credit_level[i] <= '1;
         for (int s = 0; s < SLOTS; s++) begin
           slot_valid[i][s] <= 1'b0;
         end
       end else begin
-        credit[i] <= next_credit[i];
+        credit_level[i] <= next_credit_level[i];
         for (int s = 0; s < SLOTS; s++) begin
           slot_valid[i][s] <= next_valid[i][s];
         end
@@ -483,6 +566,49 @@ module rxe_dispatcher (
         slot_packets[i][s]       <= next_packets[i][s];
         slot_clear_pending[i][s] <= next_clear_pending[i][s];
       end
+    end
+  end
+
+  // ==========================================================================
+  // Head lookup for the next cycle
+  // ==========================================================================
+  // Both possible heads are matched against the slots as they will be after
+  // this cycle's update: the current head if it stays, and follow_flow if
+  // the head is taken. A flow placed in this cycle is seen by the next head.
+  logic [CONTEXTS-1:0][SLOTS-1:0] follow_equal;
+  logic                           follow_is_head;
+  logic [CONTEXTS-1:0][SLOTS-1:0] stay_match;
+  logic [CONTEXTS-1:0][SLOTS-1:0] follow_match;
+  logic                           head_moves;
+
+  assign follow_is_head = head_flow == follow_flow;
+  assign head_moves     = take || !head_valid;
+
+  always_comb begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        follow_equal[i][s] = slot_flow[i][s] == follow_flow;
+      end
+
+      stay_match[i][0]   = slot_kept[i][0] ? head_match[i][0]
+                         : slot_kept[i][1] && head_match[i][1];
+      stay_match[i][1]   = slot_both_kept[i] && head_match[i][1];
+
+      follow_match[i][0] = slot_kept[i][0] ? follow_equal[i][0]
+                         : slot_kept[i][1] ? follow_equal[i][1]
+                         : place_now[i] && follow_is_head;
+      follow_match[i][1] = slot_both_kept[i] ? follow_equal[i][1]
+                         : (slot_kept[i][0] || slot_kept[i][1]) && place_now[i] && follow_is_head;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n_sync) begin
+      head_match <= '0;
+    end else if (head_moves) begin
+      head_match <= follow_match;
+    end else begin
+      head_match <= stay_match;
     end
   end
 
@@ -572,7 +698,7 @@ module rxe_dispatcher (
     credits_home = 1'b1;
     for (int i = 0; i < CONTEXTS; i++) begin
       table_empty  = table_empty && !slot_valid[i][0] && !slot_valid[i][1];
-      credits_home = credits_home && credit[i] == CREDITS;
+      credits_home = credits_home && credit_level[i][LEVELS];
     end
   end
 
