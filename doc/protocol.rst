@@ -120,7 +120,10 @@ must meet exactly.
   register.
 * A context has at most one restore outstanding. The staged restore is
   requested only after the live context is loaded, because
-  ``restore_context`` alone steers the returning word.
+  ``restore_context`` alone steers the returning word. A second new flow
+  that reaches the context before the first one's restore is requested
+  (the lane's request port can be held by another context) waits behind
+  it, and the lane asserts that no third one arrives.
 * ``packet_done`` pulses in the cycle after the last byte is scanned and
   before the save that follows it is requested.
 * A save is requested only when no record of the saved flow from that

@@ -103,12 +103,28 @@ module rxe_dispatcher (
   end
 
   // Counter pulses
-  logic [4:0] keep_bytes;
+  // The byte count is taken from a registered copy of in_keep, because the
+  // port leaves too little of the cycle for a 16-input count.
+  logic [15:0] counted_keep;
+  logic        counted_push;
+  logic [4:0]  keep_bytes;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n_sync) begin
+      counted_push <= 1'b0;
+    end else begin
+      counted_push <= push;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    counted_keep <= in_keep;
+  end
 
   always_comb begin
     keep_bytes = '0;
     for (int k = 0; k < 16; k++) begin
-      keep_bytes = keep_bytes + {4'd0, in_keep[k]};
+      keep_bytes = keep_bytes + {4'd0, counted_keep[k]};
     end
   end
 
@@ -119,7 +135,7 @@ module rxe_dispatcher (
       beat_dropped    <= 1'b0;
     end else begin
       packet_accepted <= push && in_sop;
-      beat_accepted   <= push;
+      beat_accepted   <= counted_push;
       beat_dropped    <= accept && discard;
     end
   end

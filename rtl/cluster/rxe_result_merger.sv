@@ -135,6 +135,9 @@ module rxe_result_merger (
   // ==========================================================================
   // Occupancy and sent reports
   // ==========================================================================
+  // merger_empty follows the occupancy a cycle late, so that match_ready does
+  // not reach it. The drained status needs no earlier view, because every
+  // slot of the dispatcher is free only after the records behind it left.
   assign held_next = held + 3'(grant_valid) - 3'(pop);
 
   always_ff @(posedge core_clk) begin
@@ -143,7 +146,7 @@ module rxe_result_merger (
       merger_empty <= 1'b1;
     end else begin
       held         <= held_next;
-      merger_empty <= held_next == '0;
+      merger_empty <= held == '0 && !grant_valid;
     end
   end
 

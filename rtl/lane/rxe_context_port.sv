@@ -262,6 +262,8 @@ module rxe_context_port #(
   // that save has been granted, so the store sees the save first.
   logic [3:0] want;
   logic [8:0] want_flow [CONTEXTS];
+  logic [3:0] want_next;
+  logic [8:0] want_next_flow [CONTEXTS];
   logic [3:0] eligible;
   logic       pick;
   logic [1:0] pick_context;
@@ -318,13 +320,21 @@ module rxe_context_port #(
     for (int c = 0; c < CONTEXTS; c++) begin
       if (!reset_n) begin
         want[c]        <= 1'b0;
+        want_next[c]   <= 1'b0;
         stage_state[c] <= STAGE_EMPTY;
         resident[c]    <= 1'b0;
       end else begin
+        // A second new flow can arrive before the first is requested, when
+        // the request port is held by another context. It waits behind it.
         if (new_flow_valid && new_flow_context == 2'(c)) begin
-          want[c] <= 1'b1;
+          if (want[c] && !(pick && pick_context == 2'(c))) begin
+            want_next[c] <= 1'b1;
+          end else begin
+            want[c] <= 1'b1;
+          end
         end else if (pick && pick_context == 2'(c)) begin
-          want[c] <= 1'b0;
+          want[c]      <= want_next[c];
+          want_next[c] <= 1'b0;
         end
 
         if (pick && pick_context == 2'(c)) begin
@@ -352,7 +362,13 @@ module rxe_context_port #(
   always_ff @(posedge core_clk) begin
     for (int c = 0; c < CONTEXTS; c++) begin
       if (new_flow_valid && new_flow_context == 2'(c)) begin
-        want_flow[c] <= new_flow;
+        if (want[c] && !(pick && pick_context == 2'(c))) begin
+          want_next_flow[c] <= new_flow;
+        end else begin
+          want_flow[c] <= new_flow;
+        end
+      end else if (pick && pick_context == 2'(c)) begin
+        want_flow[c] <= want_next_flow[c];
       end
 
       if (pick && pick_context == 2'(c)) begin
@@ -517,5 +533,19 @@ module rxe_context_port #(
   if (POSITIONS < 256) begin : g_save_pad
     assign save_data[255:POSITIONS] = '0;
   end
+
+  // ==========================================================================
+  // Protocol checks
+  // ==========================================================================
+  // A context holds at most two flows, so a third new flow never waits.
+  logic [3:0] want_overflow;
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      want_overflow[c] = new_flow_valid && new_flow_context == 2'(c) && want_next[c];
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!reset_n) want_overflow == '0);
 
 endmodule
