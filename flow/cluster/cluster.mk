@@ -1,0 +1,82 @@
+# ============================================================================
+# cluster.mk : stage targets of the cluster top flow
+# ============================================================================
+
+CLUSTER_FLOW  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+CLUSTER_ROOT  := $(abspath $(CLUSTER_FLOW)/../..)
+CLUSTER_WORK  ?= $(CLUSTER_ROOT)/build/rxe_cluster
+CLUSTER_CORES ?= 4
+FLOW_HOME     ?= /opt/orfs/flow
+
+CLUSTER_RESULTS = $(CLUSTER_WORK)/results/asap7/rxe_cluster/base
+CLUSTER_REPORTS = $(CLUSTER_WORK)/reports/asap7/rxe_cluster/base
+
+# The platform sets DONT_USE_CELLS outright, so the project's list goes on
+# the command line. The whole cell set stays in use except DFFHQx4, which has
+# no scan twin, and the clock gates, which stay as instantiated.
+CLUSTER_DONT_USE = DFFHQx4_ASAP7_75t_* ICG*
+
+CLUSTER_ORFS = $(MAKE) -C $(FLOW_HOME) \
+               DESIGN_CONFIG=$(CLUSTER_FLOW)/config.mk \
+               WORK_HOME=$(CLUSTER_WORK) \
+               NUM_CORES=$(CLUSTER_CORES) \
+               DONT_USE_CELLS="$(CLUSTER_DONT_USE)"
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+.PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-route cluster-finish
+
+cluster-synth:
+	$(CLUSTER_ORFS) synth
+
+cluster-floorplan:
+	$(CLUSTER_ORFS) floorplan
+
+cluster-place:
+	$(CLUSTER_ORFS) place
+
+cluster-cts:
+	$(CLUSTER_ORFS) cts
+
+cluster-route:
+	$(CLUSTER_ORFS) route
+
+cluster-finish:
+	$(CLUSTER_ORFS) finish
+
+# ----------------------------------------------------------------------------
+# Restart from the stage before
+# ----------------------------------------------------------------------------
+.PHONY: cluster-redo-floorplan cluster-redo-place
+
+cluster-redo-floorplan:
+	$(CLUSTER_ORFS) clean_floorplan
+	$(CLUSTER_ORFS) floorplan
+
+cluster-redo-place:
+	$(CLUSTER_ORFS) clean_place
+	$(CLUSTER_ORFS) place
+
+# ----------------------------------------------------------------------------
+# Reports on the placed top
+# ----------------------------------------------------------------------------
+.PHONY: cluster-timing cluster-congestion cluster-picture
+
+# Each corner is reported from a session with that corner alone.
+CLUSTER_REPORT = $(CLUSTER_ORFS) RXE_REPORT_ODB=$(CLUSTER_RESULTS)/3_place.odb RXE_REPORT_DIR=$(CLUSTER_REPORTS)
+
+cluster-timing:
+	$(CLUSTER_REPORT) CORNERS=slow RUN_LOG_NAME_STEM=cluster_timing_slow run RUN_SCRIPT=$(CLUSTER_FLOW)/report_timing.tcl
+	$(CLUSTER_REPORT) CORNERS=fast RUN_LOG_NAME_STEM=cluster_timing_fast run RUN_SCRIPT=$(CLUSTER_FLOW)/report_timing.tcl
+
+cluster-congestion:
+	$(CLUSTER_REPORT) RUN_LOG_NAME_STEM=cluster_congestion run RUN_SCRIPT=$(CLUSTER_FLOW)/report_congestion.tcl
+
+cluster-picture:
+	QT_QPA_PLATFORM=offscreen RXE_REPORT_ODB=$(CLUSTER_RESULTS)/3_place.odb RXE_REPORT_DIR=$(CLUSTER_REPORTS) \
+	  openroad -gui -no_splash -threads $(CLUSTER_CORES) $(CLUSTER_FLOW)/picture.tcl
+
+.PHONY: cluster-clean
+cluster-clean:
+	rm -rf $(CLUSTER_WORK)/results $(CLUSTER_WORK)/logs $(CLUSTER_WORK)/reports $(CLUSTER_WORK)/objects

@@ -1,0 +1,100 @@
+# ============================================================================
+# config.mk : ORFS settings for the cluster top
+# ============================================================================
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = rxe_cluster
+export DESIGN_NICKNAME = rxe_cluster
+
+CLUSTER_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(CLUSTER_DIR)/../..)
+export CLUSTER_DIR
+
+# ----------------------------------------------------------------------------
+# Hardened lane and store macros
+# ----------------------------------------------------------------------------
+# The lane views come from the lane's own flow, one Liberty file per corner.
+RXE_LANE_VIEWS    ?= $(PROJECT_DIR)/build/rxe_lane/abstract
+RXE_LANE_LEF      ?= $(RXE_LANE_VIEWS)/rxe_lane.lef
+RXE_LANE_SLOW_LIB ?= $(RXE_LANE_VIEWS)/rxe_lane_slow.lib
+RXE_LANE_FAST_LIB ?= $(RXE_LANE_VIEWS)/rxe_lane_fast.lib
+
+STORE_MACROS = fakeram7_256x256 fakeram7_256x32
+STORE_LEFS   = $(foreach macro,$(STORE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+STORE_LIBS   = $(foreach macro,$(STORE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+export ADDITIONAL_LEFS = $(STORE_LEFS) $(RXE_LANE_LEF)
+export ADDITIONAL_LIBS = $(STORE_LIBS) $(RXE_LANE_SLOW_LIB)
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(STORE_LIBS) $(RXE_LANE_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(STORE_LIBS) $(RXE_LANE_FAST_LIB)
+
+# The first flavour gives the flops and the clock buffers. RVT must stay in
+# the list, because the clock gates are instantiated as ICGx1_ASAP7_75t_R.
+export ASAP7_USE_VT = LVT RVT
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+export SYNTH_HDL_FRONTEND     = slang
+export VERILOG_FILES          = $(sort $(wildcard $(PROJECT_DIR)/rtl/cluster/*.sv)) \
+                                $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv))
+export SDC_FILE               = $(CLUSTER_DIR)/rxe_cluster.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+
+# ABC maps the adders. With the stock map of FAx1 and HAxp5 cells the byte
+# count of a beat missed setup by 533 ps after placement, and by 109 without.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+export CORE_UTILIZATION  = 52
+export CORE_ASPECT_RATIO = 0.667
+export CORE_MARGIN       = 2.16
+
+# Flops become scan flops before the core is sized, so that the utilization
+# counts them.
+export PRE_FLOORPLAN_TCL   = $(CLUSTER_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL  = $(CLUSTER_DIR)/pin_placement.tcl
+export MACRO_PLACEMENT_TCL = $(CLUSTER_DIR)/macro_placement.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export PDN_TCL             = $(CLUSTER_DIR)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+export BUFFER_PORTS_ARGS      = -buffer_cell BUFx2_ASAP7_75t_L
+export POST_GLOBAL_PLACE_TCL  = $(CLUSTER_DIR)/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+# Port delays follow the tree, so the constraints are read again after it
+# and timing is repaired in the hook rather than by the stock step.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(CLUSTER_DIR)/post_cts.tcl
+export RXE_CLUSTER_SDC        = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 20
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL = $(CLUSTER_DIR)/final_report.tcl

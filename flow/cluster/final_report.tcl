@@ -1,0 +1,8 @@
+# ============================================================================
+# final_report.tcl : layer resistance for the M8/M9 mesh
+# ============================================================================
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+# (PSM-0021). The values are those of the kit's extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
