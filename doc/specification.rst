@@ -300,26 +300,34 @@ and the other contexts can run dry.
 6. Sizes set by synthesis
 =========================
 
-The cell count of the lane and the value of ``NFA_POSITIONS`` are set from
-the first synthesis at full size. The table below holds those figures. Until
-that synthesis it carries the planning estimates, and sections 7 and 10 are
-derived from it.
+The cell count of the lane and the value of ``NFA_POSITIONS`` were set from
+the first synthesis at full size. Mapped to the kit's RVT cells, the lane
+gave 26,566 cells at 256 positions and 24,929 at 192, so ``NFA_POSITIONS``
+is 192, the value nearest the planned 24,000 cells. The figures of the flow
+runs are given below, each with the run of ``runs/`` that measured it.
 
-.. table:: Figures set by the first synthesis
+.. table:: Figures set by synthesis and placement
 
-   ============================== ============ ==========
-   figure                         value        basis
-   ============================== ============ ==========
-   ``NFA_POSITIONS``              256          estimate
-   cells per lane                 24,000       estimate
-   scan flip-flops per lane       9,500        estimate
-   standard-cell area per lane    4,600 um2    estimate
-   cells of the top logic         15,000       estimate
-   standard-cell area of the top  1,500 um2    estimate
-   ============================== ============ ==========
+   ============================== ============ ============ ===================
+   figure                         plan         measured     run
+   ============================== ============ ============ ===================
+   ``NFA_POSITIONS``              256          192          first synthesis
+   cells per lane, placed         24,000       34,158       ``lane_place_3``
+   scan flip-flops per lane       9,500        9,516        ``lane_place_1``
+   standard-cell area per lane    4,600 um2    5,313 um2    ``lane_place_1``
+   cells of the top, placed       15,000       24,546       ``cluster_place_3``
+   standard-cell area of the top  1,500 um2    3,213 um2    ``cluster_place_3``
+   ============================== ============ ============ ===================
 
-The lane's cell area is 9,500 scan flip-flops at 0.3645 um2 (3,460 um2) and
-about 14,500 other cells (about 1,140 um2).
+The lane holds about 10,000 more cells than planned at the same flip-flop
+count. The byte fetch takes about 4,500 cells, because each buffer slot
+selects its byte by its own context's pointer before a 32-to-1 select by
+context. The restore input register and the four 287-bit staging registers
+add about 1,400 flip-flops with their load selects, and the stock flow's
+buffering adds the rest. No function was cut or added to approach the
+plan's figure. The top's excess comes from the residency table of the
+dispatcher (480 flip-flops with its merged update), the store's access
+registers and the 32-bit counters.
 
 7. Floorplan
 ============
@@ -333,7 +341,8 @@ lane and 52% for the top.
 --------
 
 The lane area is derived below from the macro sizes of section 3 and the
-estimates of section 6.
+first synthesis of section 6, with the scan flip-flops that replace plain
+ones.
 
 .. table:: Lane area
 
@@ -342,28 +351,30 @@ estimates of section 6.
    ====================================== ================
    4 x fakeram_256x64 (16.72 x 42.0)      2,808.96
    2 x fakeram7_64x256 (33.25 x 46.8)     3,112.20
-   standard cells (estimate)              4,600
-   instance area                          10,521
-   core area at 54%                       19,483
-   outline 105 x 186 um                   19,530
+   standard cells after synthesis         4,453
+   scan flip-flops over plain ones        694
+   instance area                          11,068
+   core area at 54%                       20,496
+   core 110.016 x 186.3 um                20,496
+   die 112.176 x 188.46 um                21,140
    ====================================== ================
 
-The outline gives 53.9% utilization and an aspect ratio of 1.77, within the
-limit of 2:1. It is frozen at RTL freeze, because the kit update must keep
-it.
+The core gives 54% utilization and an aspect ratio of 1.69, within the
+limit of 2:1. A margin of 1.08 um around the core holds the pins. The
+outline is frozen at RTL freeze, because the kit update must keep it.
 
 The four header and list macros stand in one column on the west edge with
-their pins facing east. Their 4 x 42.0 = 168.0 um leave 18 um of the 186 um
-height for halos. The reach and seed macros are stacked on the east edge in
+their pins facing east. Their 4 x 42.0 = 168.0 um leave 18 um of the
+186.3 um core height for halos. The reach and seed macros are stacked on the east edge in
 the northern part, with their pins facing west. The stack is 2 x 46.8 = 93.6
 um tall. The bit slices of the tail lie against the pin edge of that stack
 and reach west of the lane's centre. Between the west column and the east
-stack there are 105 - 16.72 - 33.25 = 55.0 um for the walker, the tail and
+stack there are 110.0 - 16.72 - 33.25 = 60.0 um for the walker, the tail and
 the context port. The input buffers, the classifier and the context-port
 registers lie along the north edge.
 
 All pins of the lane are on the north edge, on M3 and M5. The 862 signal
-pins on 105 um need one pin per 0.24 um on each of the two layers, which is
+pins on 110 um need one pin per 0.26 um on each of the two layers, which is
 about one in six M3 tracks (36 nm pitch) and one in five M5 tracks (48 nm
 pitch). Signals are routed on M1 to M6. The power grid has M1 and M2 rails
 and M5 and M6 straps, and the lane's supply pins are on M6.
@@ -379,27 +390,31 @@ the top's standard cells.
    ========================================= ================
    item                                      area (um2)
    ========================================= ================
-   4 lanes (105 x 186)                       78,120
-   2 x fakeram7_256x256 (33.25 x 84.0)       5,586.00
-   2 x fakeram7_256x32 (8.36 x 42.0)         702.24
-   standard cells (estimate)                 1,500
-   instance area                             85,908
-   core area at 52%                          165,208
-   outline 500 x 333 um                      166,500
+   4 lanes (112.176 x 188.46)                84,562.8
+   2 x fakeram7_256x256 (33.25 x 84.0)       5,586.0
+   2 x fakeram7_256x32 (8.36 x 42.0)         702.2
+   standard cells, scan flip-flops included  2,773.0
+   instance area                             93,624.0
+   core area at 52%                          180,046
+   core 519.53 x 346.41 um                   179,970
    ========================================= ================
 
-The outline gives 51.6% utilization and an aspect ratio of 1.50.
+The core gives 52% utilization and an aspect ratio of 1.50. The die is
+523.87 by 350.86 um. The standard cells are those of the first placement
+(run ``cluster_place_2``).
 
 The four lanes stand in a row along the south edge, lane 0 at the west, all
-in orientation R0. With channels of 12 um the row is 4 x 105 + 3 x 12 = 456
-um wide, which leaves 22 um at each end. The band above the lanes is 333 -
-186 = 147 um tall and holds the top's logic.
+in orientation R0. With channels of 10.8 um the row is 4 x 112.176 + 3 x
+10.8 = 481.1 um wide, which leaves 19.2 um at each end. The band above the
+lanes is 158 um tall and holds the top's logic.
 
 The two 256x256 macros sit in the centre of the band, above the channel
 between lanes 1 and 2, with their pin edges facing a central channel that
 holds the arbiter and the store's data registers. The 256x32 macros sit
 below them and face the same channel. The stack is 84.0 + 42.0 = 126.0 um
-tall and leaves 21 um of the band. The save buses reach the channel on M6
+tall, with two corridors of 5.4 um 136.8 um, and leaves 21 um of the band
+between the lanes and the 256x32 macros for the restore bus. The save
+buses reach the channel on M6
 over the macros and through cell-free corridors above and below them. The
 shared restore bus runs back along the north edges of the lanes. The
 dispatcher lies west of the store and the merger east of it, each under its
