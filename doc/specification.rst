@@ -412,10 +412,10 @@ The two 256x256 macros sit in the centre of the band, above the channel
 between lanes 1 and 2, with their pin edges facing a central channel that
 holds the arbiter and the store's data registers. The 256x32 macros sit
 below them and face the same channel. The stack is 84.0 + 42.0 = 126.0 um
-tall, with two corridors of 5.4 um 136.8 um, and leaves 21 um of the band
+tall, 136.8 um with two corridors of 5.4 um, and leaves 21 um of the band
 between the lanes and the 256x32 macros for the restore bus. The save
-buses reach the channel on M6
-over the macros and through cell-free corridors above and below them. The
+buses reach the channel on M6 over the macros and through cell-free
+corridors above and below them. The
 shared restore bus runs back along the north edges of the lanes. The
 dispatcher lies west of the store and the merger east of it, each under its
 pins.
