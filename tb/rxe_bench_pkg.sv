@@ -474,20 +474,25 @@ package rxe_bench_pkg;
       if (lanes == 4'hF) reference.write(target, index, data);
     endtask
 
-    task table_read(int target, int index, logic [3:0] lanes, output logic [255:0] data);
+    // Words past the given count are left unread and compared as zero
+    task table_read(int target, int index, logic [3:0] lanes, output logic [255:0] data, input int words = 8);
+      data = '0;
       set_address(index, target, lanes);
       command(REG_TABLE_READ);
       wait_command_ready();
       for (int w = 0; w < 8; w++) begin
-        read(REG_TABLE_DATA0 + 12'(4 * w), data[32 * w +: 32]);
-        data_shadow[w] = data[32 * w +: 32];
-        data_known[w]  = 1'b1;
+        if (w < words) begin
+          read(REG_TABLE_DATA0 + 12'(4 * w), data[32 * w +: 32]);
+          data_shadow[w] = data[32 * w +: 32];
+        end
+        data_known[w] = w < words;
       end
     endtask
 
-    task check_table_entry(int target, int index, logic [3:0] lanes, logic [255:0] want);
+    task check_table_entry(int target, int index, logic [3:0] lanes, logic [255:0] want, int words = 8);
       logic [255:0] seen;
-      table_read(target, index, lanes, seen);
+      table_read(target, index, lanes, seen, words);
+      for (int w = words; w < 8; w++) want[32 * w +: 32] = '0;
       if (seen != want)
         fail($sformatf("TABLE_READ target %0d index %0d lanes %h: expected %h, seen %h",
                        target, index, lanes, want, seen));

@@ -183,11 +183,16 @@ module rxe_cluster_tb;
     logic [8:0]   flow;
     logic         sop;
     logic         eop;
+    bit           held;
   } beat_t;
 
   beat_t beat_queue [$];
   bit    driving           = 1'b0;
   int    valid_gap_percent = 0;
+
+  // A held beat waits at the head of the queue, with in_valid low, until the
+  // test sets release_held
+  bit    release_held      = 1'b0;
 
   function automatic logic [127:0] noise128();
     return {stream_random.next(), stream_random.next(), stream_random.next(), stream_random.next()};
@@ -206,7 +211,9 @@ module rxe_cluster_tb;
       driving = 1'b0;
     end
 
-    if (!driving && beat_queue.size() > 0 && !stream_random.chance(valid_gap_percent)) begin
+    if (!driving && beat_queue.size() > 0 && (!beat_queue[0].held || release_held)
+        && !stream_random.chance(valid_gap_percent)) begin
+      if (beat_queue[0].held) release_held = 1'b0;
       in_valid <= 1'b1;
       in_data  <= beat_queue[0].data;
       in_keep  <= beat_queue[0].keep;
@@ -229,7 +236,7 @@ module rxe_cluster_tb;
   endfunction
 
   // bytes past the packet end and the flow of later beats are noise
-  function automatic void push_beats(int flow, logic [7:0] bytes[$], bit no_eop);
+  function automatic void push_beats(int flow, logic [7:0] bytes[$], bit no_eop, int held_beats = 0);
     int total;
     int beats;
     total = bytes.size();
@@ -244,6 +251,7 @@ module rxe_cluster_tb;
       beat.flow = (b == 0) ? flow[8:0] : 9'(stream_random.next());
       beat.sop  = (b == 0);
       beat.eop  = (b == beats - 1) && !no_eop;
+      beat.held = held_beats[b];
       beat_queue.push_back(beat);
     end
   endfunction
@@ -255,6 +263,7 @@ module rxe_cluster_tb;
     beat.flow = 9'(stream_random.next());
     beat.sop  = 1'b0;
     beat.eop  = stream_random.chance(50);
+    beat.held = 1'b0;
     beat_queue.push_back(beat);
   endfunction
 
@@ -359,6 +368,24 @@ module rxe_cluster_tb;
   // ==========================================================================
   // Scoreboard: match records
   // ==========================================================================
+  // While every lane has records waiting, each record comes from the lane
+  // after that of the one before
+  int rotation_skip = 0;
+  int rotation_left = 0;
+  int rotation_lane = -1;
+
+  function automatic void check_rotation(int lane);
+    if (rotation_skip > 0) begin
+      rotation_skip--;
+      return;
+    end
+    if (rotation_left == 0) return;
+    if (rotation_lane >= 0 && lane != (rotation_lane + 1) % 4)
+      fail($sformatf("record from lane %0d follows lane %0d while every lane has records waiting", lane, rotation_lane));
+    rotation_lane = lane;
+    rotation_left--;
+  endfunction
+
   function automatic void check_record(logic [63:0] data);
     int               flow;
     int               location;
@@ -368,6 +395,7 @@ module rxe_cluster_tb;
     location = int'({data[42:41], data[44:43]});
     records_seen++;
     records_per_lane[data[42:41]]++;
+    check_rotation(int'(data[42:41]));
 
     if (data[63:45] != 0) fail($sformatf("record %h has nonzero reserved bits", data));
 
@@ -481,6 +509,7 @@ module rxe_cluster_tb;
   // a response flop clears at the first edge after the reset is asserted
   always @(posedge apb_clk) begin
     if (apb_reset_settled && !apb_rst_n && apb_reset_seen && apb.pready) fail("apb_pready is high during APB reset");
+    if (apb_reset_settled && apb.pready && !(apb.psel && apb.penable)) fail("apb_pready is high outside an access phase");
     apb_reset_seen = !apb_rst_n;
   end
 
@@ -623,6 +652,13 @@ module rxe_cluster_tb;
     wait_stream_sent(limit);
     wait_records_done(limit);
     repeat (64) @(posedge core_clk);
+  endtask
+
+  // Records done, then a pause for the saves that follow them
+  task automatic wait_saved(longint limit);
+    wait_stream_sent(limit);
+    wait_records_done(limit);
+    wait_cycles(24);
   endtask
 
   task automatic wait_cycles(int count);
@@ -808,6 +844,94 @@ module rxe_cluster_tb;
   endtask
 
   // ==========================================================================
+  // Test: long packets through every buffer slot
+  // ==========================================================================
+  // Filler letters start no rule of tables A, and each mark ends a "../",
+  // which gives one head record at that byte
+  function automatic void send_marked(int flow, int length, int marks[$], int held_beats = 0);
+    string      letters;
+    logic [7:0] bytes [$];
+    letters = "abfghijklnopqrstuvwxyz";
+    for (int i = 0; i < length; i++) bytes.push_back(letters[test_random.range(0, letters.len() - 1)]);
+    foreach (marks[m]) begin
+      bytes[marks[m] - 2] = ".";
+      bytes[marks[m] - 1] = ".";
+      bytes[marks[m]]     = "/";
+    end
+    push_beats(flow, bytes, 1'b0, held_beats);
+  endfunction
+
+  // The held beat is released once the flow has no record left from packets
+  // before the open one (plus extra), which dates the end of their scan
+  task automatic release_after_records(int flow, int extra, output int opened);
+    longint start;
+    start  = cycle;
+    opened = -1;
+    while (release_held || driving || beat_queue.size() == 0 || !beat_queue[0].held) begin
+      @(posedge core_clk);
+      if (cycle - start > 4000) begin
+        fail($sformatf("flow %0d: beats before the held one never accepted", flow));
+        return;
+      end
+    end
+    opened = open_packet;
+    while (expected[flow].size() > 0 && expected[flow][0].packet < opened + extra) begin
+      @(posedge core_clk);
+      if (cycle - start > 4000) begin
+        fail($sformatf("flow %0d: records of packet %0d never sent", flow, expected[flow][0].packet));
+        break;
+      end
+    end
+    wait_cycles(24);
+    release_held = 1'b1;
+  endtask
+
+  // Each lane context in turn, from index 15 down, takes a flow whose
+  // seven-beat packet is scanned while the first beat of its next packet is
+  // counted by the dispatcher but held back from the lane. The context then
+  // saves with a packet still owed to it, and a false packet end from any
+  // non-first beat would free the flow early. The second round starts two
+  // slots further on, so the two rounds cover all eight slots.
+  task automatic test_slot_sweep();
+    int first [16];
+    int missed;
+    int opened;
+    file_checking = 1'b0;
+    counter_baseline();
+    start_traffic();
+    for (int index = 15; index >= 0; index--) begin
+      int flow;
+      flow = 400 + index;
+
+      // blockers fill the contexts below
+      for (int b = 0; b < index; b++) send_marked(440 + b, 16, '{15});
+
+      // first round, and a dry spell inside the second packet
+      send_marked(flow, 112, '{111});
+      send_marked(flow, 36, '{15}, 'b110);
+      release_after_records(flow, 0, opened);
+      first[index] = opened - 1;
+      release_after_records(flow, 1, opened);
+
+      // second round, two slots on
+      send_marked(flow, 112, '{40, 111});
+      send_marked(flow, 20, '{10}, 'b10);
+      release_after_records(flow, 0, opened);
+      send_marked(flow, 8, '{7});
+    end
+    wait_idle(8000);
+
+    missed = 0;
+    for (int index = 0; index < 16; index++) begin
+      if (!packet_location.exists(first[index]) || packet_location[first[index]] != location_of(index)) missed++;
+    end
+    if (missed > 0) fail($sformatf("slot_sweep: %0d of 16 flows missed their lane context", missed));
+    finish_stream(20000);
+    for (int index = 0; index < 16; index += 5) registers.check_flow(400 + index);
+    $display("slot_sweep: 16 contexts, %0d packets, %0d records", packets_accepted, records_seen);
+  endtask
+
+  // ==========================================================================
   // Test: back-pressure
   // ==========================================================================
   task automatic test_backpressure();
@@ -847,6 +971,46 @@ module rxe_cluster_tb;
     finish_stream(20000);
     check_flows_of_stream(6);
     $display("backpressure: %0d records over %0d bytes", records_seen, bytes_accepted);
+    check_lane_rotation();
+  endtask
+
+  // Four new flows take context 0 of the four lanes, and a run of "x" in
+  // tables B gives several records per byte, so every lane still has records
+  // waiting long after match_ready rises
+  task automatic check_lane_rotation();
+    logic [7:0] bytes [$];
+    int         first;
+    int         lanes;
+    longint     start;
+    bit         used [4];
+    for (int i = 0; i < 32; i++) bytes.push_back("x");
+    file_checking = 1'b0;
+    counter_baseline();
+    ready_mode = READY_LOW;
+    start_traffic();
+    first = packets_accepted;
+    for (int flow = 30; flow < 34; flow++) push_beats(flow, bytes, 1'b0);
+    wait_stream_sent(2000);
+    wait_cycles(300);
+
+    // records granted before the rise are let out first
+    rotation_skip = 8;
+    rotation_left = 64;
+    rotation_lane = -1;
+    ready_mode    = READY_HIGH;
+    start = cycle;
+    while (rotation_left > 0 && cycle - start < 2000) @(posedge core_clk);
+    if (rotation_left > 0) fail("records stop while every lane has records waiting");
+    wait_idle(4000);
+
+    for (int lane = 0; lane < 4; lane++) used[lane] = 1'b0;
+    for (int packet = first; packet < first + 4; packet++)
+      if (packet_location.exists(packet)) used[packet_location[packet] >> 2] = 1'b1;
+    lanes = 0;
+    for (int lane = 0; lane < 4; lane++) lanes += used[lane];
+    if (lanes < 4) fail($sformatf("rotation flows were placed in %0d lanes, not four", lanes));
+    finish_stream(8000);
+    $display("backpressure: lane rotation held for 64 records");
   endtask
 
   // ==========================================================================
@@ -1015,11 +1179,32 @@ module rxe_cluster_tb;
     if (!error) fail("read outside the register map completed without pslverr");
   endtask
 
+  // Every classifier group of every lane. TABLE_DATA0 is first set to a word
+  // unlike the entry, so a group that takes in the table bus at any other
+  // time reads back wrong.
+  task automatic check_classifier_groups();
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int group = 0; group < 8; group++) begin
+        logic [255:0] want;
+        want = reference.read(TARGET_CLASSIFIER, group);
+        registers.set_data_word(0, ~want[31:0]);
+        registers.check_table_entry(TARGET_CLASSIFIER, group, 4'(1 << lane), want, 1);
+      end
+    end
+  endtask
+
   task automatic test_table_load();
     int reload;
     int used_flow;
     load_tables("a", 1'b0);
     check_tables_against_reference(7);
+
+    // the classifier again, from the last group down
+    for (int group = 7; group >= 0; group--)
+      registers.table_write(TARGET_CLASSIFIER, group, reference.read(TARGET_CLASSIFIER, group), 4'hF);
+    check_classifier_groups();
+    registers.check_table_entry(TARGET_SEED, 5, 4'h2, reference.read(TARGET_SEED, 5));
+    registers.check_table_entry(TARGET_SEED, 37, 4'h8, reference.read(TARGET_SEED, 37));
     load_stream("table_load", 1'b1);
     counter_baseline();
     start_traffic();
@@ -1053,11 +1238,81 @@ module rxe_cluster_tb;
     finish_stream(60000);
     check_flows_of_stream(4);
     $display("table_load: %0d packets, %0d records", packets_accepted, records_seen);
+    check_popcount_tables();
+  endtask
+
+  // Every byte gives one head record whose rule names the list entry taken,
+  // under four bitmap patterns, so each adder of the popcount tree is seen
+  // both ways. All sixteen contexts scan while records are held back most of
+  // the time, so the lanes freeze with header reads of every phase in flight.
+  task automatic check_popcount_tables();
+    logic [31:0]  patterns [4] = '{32'hFFFF_FFFF, 32'h5555_5555, 32'h3333_3333, 32'h0F0F_0F0F};
+    int           bases    [4] = '{0, 32, 48, 64};
+    logic [255:0] word;
+    logic [7:0]   bytes [$];
+
+    // byte b has class b mod 32
+    word = '0;
+    for (int m = 0; m < 32; m++) word[5 * m +: 5] = 5'(m);
+    for (int group = 0; group < 8; group++) registers.table_write(TARGET_CLASSIFIER, group, word, 4'hF);
+
+    // list entry e leads to state 100 + e, accepting
+    for (int row = 0; row < 20; row++) begin
+      word = '0;
+      for (int slot = 0; slot < 4; slot++) word[16 * slot +: 16] = 16'(100 + 4 * row + slot) | 16'h0200;
+      registers.table_write(TARGET_LIST, row, word, 4'hF);
+    end
+
+    // state 0, entry states 100 to 179 and default states 200 to 203
+    for (int pattern = 0; pattern < 4; pattern++) begin
+      word = {192'b0, 10'b0, 1'b0, 1'b1, 9'(200 + (pattern + 1) % 4), 11'(bases[pattern]), patterns[pattern]};
+      if (pattern == 0) registers.table_write(TARGET_HEADER, 0, word, 4'hF);
+      for (int entry = pattern; entry < 80; entry += 4) registers.table_write(TARGET_HEADER, 100 + entry, word, 4'hF);
+      registers.table_write(TARGET_HEADER, 200 + pattern, word, 4'hF);
+    end
+
+    file_checking = 1'b0;
+    counter_baseline();
+    ready_mode    = READY_RANDOM;
+    ready_percent = 25;
+    start_traffic();
+    for (int flow = 48; flow < 64; flow++) begin
+      bytes.delete();
+      for (int i = 0; i < 48; i++) bytes.push_back(8'(test_random.next()));
+      push_beats(flow, bytes, 1'b0);
+    end
+    finish_stream(40000);
+    $display("table_load: popcount tables checked, %0d records", records_seen);
   endtask
 
   // ==========================================================================
   // Test: core reset
   // ==========================================================================
+  // In test mode the pin resets the core directly, without the synchronizer
+  task automatic core_reset_in_test_mode();
+    logic [31:0] value;
+    test_mode = 1'b1;
+    counter_baseline();
+    start_traffic();
+    ready_mode = READY_HIGH;
+    for (int flow = 120; flow < 124; flow++) send(flow, 40, 1'b1, 1'b1);
+    wait_idle(4000);
+    check_counters();
+
+    assert_core_reset();
+    wait_cycles(20);
+    release_core_reset();
+    enable_after_sweep();
+    stop_and_drain();
+    for (int i = 0; i < 4; i++) begin
+      registers.read(REG_PACKET_COUNT + 12'(4 * i), value);
+      if (value != 0) fail($sformatf("counter 0x%03h reads %h after a core reset in test mode", 12'h10 + 4 * i, value));
+    end
+    registers.check_flow(120);
+    test_mode = 1'b0;
+    $display("core_reset: reset in test mode checked");
+  endtask
+
   task automatic assert_core_reset();
     @(negedge core_clk);
     #(core_period_ns / 4.0);
@@ -1210,6 +1465,7 @@ module rxe_cluster_tb;
     ready_mode = READY_RANDOM;
     enable_after_sweep();
     stop_and_drain();
+    core_reset_in_test_mode();
     load_tables("c", 1'b1);
     counter_baseline();
     start_traffic();
@@ -1223,6 +1479,46 @@ module rxe_cluster_tb;
   // ==========================================================================
   // Test: APB reset
   // ==========================================================================
+  // In test mode the pin resets the APB side directly, so a pulse over one
+  // apb_clk edge cuts the transfer at that edge, in each phase in turn
+  task automatic apb_reset_in_test_mode();
+    logic [31:0] unused;
+    logic [31:0] value;
+    logic [31:0] address_before;
+    logic [31:0] pattern;
+    bit error;
+    bit aborted;
+    int cut;
+    test_mode = 1'b1;
+    cut = 0;
+    registers.read(REG_TABLE_ADDR, address_before);
+    for (int edge_count = 1; edge_count <= 6; edge_count++) begin
+      pattern = {16'h0, 4'(edge_count), 3'(edge_count + 1), 9'(51 * edge_count)};
+      fork
+        registers.access(1'b1, REG_TABLE_ADDR, pattern, unused, error, aborted);
+        begin
+          repeat (edge_count) @(posedge apb_clk);
+          #(apb_period_ns / 3.0);
+          apb_rst_n = 1'b0;
+          @(posedge apb_clk);
+          #(apb_period_ns / 3.0);
+          apb_rst_n = 1'b1;
+        end
+      join
+      if (aborted) cut++;
+
+      // first transfer at once after the release
+      registers.read(REG_TABLE_ADDR, value);
+      if (value != address_before && value != pattern)
+        fail($sformatf("test mode, edge %0d: TABLE_ADDR reads %h, expected %h or %h", edge_count, value, address_before, pattern));
+      address_before = value;
+    end
+    test_mode = 1'b0;
+    registers.address_known = 1'b0;
+    if (cut < 4) fail($sformatf("test mode: only %0d of 6 transfers were cut by a one-edge APB reset", cut));
+    $display("apb_reset: %0d transfers cut by a one-edge reset in test mode", cut);
+  endtask
+
   task automatic test_apb_reset();
     logic [31:0] unused;
     logic [31:0] value;
@@ -1280,6 +1576,7 @@ module rxe_cluster_tb;
     if (bytes_during == 0) fail("no traffic accepted while APB was in reset");
     if (cut < 3) fail($sformatf("only %0d of 4 transfers were cut by the APB reset", cut));
     $display("apb_reset: %0d transfers cut, %0d bytes accepted during APB resets", cut, bytes_during);
+    apb_reset_in_test_mode();
     valid_gap_percent = 0;
     finish_stream(40000);
     check_flows_of_stream(4);
@@ -1363,23 +1660,11 @@ module rxe_cluster_tb;
     return (next_case_flow - 1) % 512;
   endfunction
 
-  // Filler letters start no rule of tables A, and "../" gives one head record
   function automatic void send(int flow, int length, bit match_first, bit match_last);
-    string      letters;
-    logic [7:0] bytes [$];
-    letters = "abfghijklnopqrstuvwxyz";
-    for (int i = 0; i < length; i++) bytes.push_back(letters[test_random.range(0, letters.len() - 1)]);
-    if (match_first) begin
-      bytes[0] = ".";
-      bytes[1] = ".";
-      bytes[2] = "/";
-    end
-    if (match_last) begin
-      bytes[length - 3] = ".";
-      bytes[length - 2] = ".";
-      bytes[length - 1] = "/";
-    end
-    push_beats(flow, bytes, 1'b0);
+    int marks [$];
+    if (match_first) marks.push_back(2);
+    if (match_last) marks.push_back(length - 1);
+    send_marked(flow, length, marks);
   endfunction
 
   task automatic wait_offered(int flow);
@@ -1596,11 +1881,96 @@ module rxe_cluster_tb;
              forks_old, forks_fresh);
   endtask
 
+  // M4 in both slots of every lane context. Sixteen new flows fill slot 0 of
+  // the contexts in index order and sixteen more fill slot 1, all resident
+  // behind their held records. One pass clears the contexts of even index
+  // parity and the next the odd ones, so two contexts whose indices differ in
+  // one bit are never cleared together.
+  task automatic case_clear_every_context(output int last_cleared);
+    int flows [2][16];
+    int first;
+    int missed;
+    missed = 0;
+    for (int parity = 0; parity < 2; parity++) begin
+      ready_mode = READY_LOW;
+      first = packets_accepted;
+      for (int slot = 0; slot < 2; slot++) begin
+        for (int index = 0; index < 16; index++) begin
+          flows[slot][index] = new_flow(index & 1);
+          send(flows[slot][index], 16, 1'b1, 1'b0);
+        end
+      end
+      wait_stream_sent(2000);
+      wait_cycles(20);
+
+      for (int index = 0; index < 16; index++) begin
+        if ($countones(index) % 2 == parity) begin
+          for (int slot = 0; slot < 2; slot++) clear_flow(flows[slot][index]);
+          last_cleared = flows[1][index];
+        end
+      end
+      for (int slot = 0; slot < 2; slot++) begin
+        for (int index = 0; index < 16; index++) send(flows[slot][index], 16, 1'b1, 1'b1);
+      end
+      ready_mode = READY_HIGH;
+      wait_idle(4000);
+
+      for (int packet = 0; packet < 32; packet++) begin
+        if (!packet_location.exists(first + packet) || packet_location[first + packet] != location_of(packet % 16))
+          missed++;
+      end
+    end
+    if (missed > 0) fail($sformatf("clear_every_context: %0d of 64 flows missed their lane context", missed));
+  endtask
+
+  // The flow named by the last clear visits slot 0 and then slot 1 of every
+  // context and is saved from each. Its offsets must run on throughout.
+  task automatic case_cleared_flow_tour(int flow);
+    int holders [16];
+    int tour    [32];
+    int missed;
+    for (int index = 0; index < 16; index++) holders[index] = new_flow(index & 1);
+
+    // slot 0, with one holder in each context below
+    for (int index = 0; index < 16; index++) begin
+      tour[index] = packets_accepted + index;
+      for (int below = 0; below < index; below++) send(holders[below], 16, 1'b0, 1'b0);
+      send(flow, 16, 1'b0, 1'b1);
+      wait_saved(2000);
+    end
+
+    // slot 1, behind a holder in every context and a second beat below. The
+    // choice for a new flow is taken a cycle ahead and leaves out the context
+    // placed in that cycle, so the flow follows after a short pause.
+    for (int index = 0; index < 16; index++) begin
+      tour[16 + index] = packets_accepted + 16 + index;
+      for (int below = 0; below < index; below++) send(holders[below], 16, 1'b0, 1'b0);
+      for (int below = 0; below < index; below++) send(holders[below], 16, 1'b0, 1'b0);
+      for (int holder = index; holder < 16; holder++) send(holders[holder], 16, 1'b0, 1'b0);
+      wait_stream_sent(2000);
+      wait_cycles(6);
+      send(flow, 16, 1'b0, 1'b1);
+      wait_saved(2000);
+    end
+
+    missed = 0;
+    for (int step = 0; step < 32; step++) begin
+      if (!packet_location.exists(tour[step]) || packet_location[tour[step]] != location_of(step % 16)) missed++;
+    end
+    if (missed > 0) fail($sformatf("cleared_flow_tour: %0d of 32 visits missed their lane context", missed));
+  endtask
+
+  // Context index 4*context+lane as the record location lane*4+context
+  function automatic int location_of(int index);
+    return 4 * (index % 4) + index / 4;
+  endfunction
+
   task automatic case_done(string name);
     $display("model_cases: %-48s checked, %0d records so far, %0d errors", name, records_seen, error_count);
   endtask
 
   task automatic test_model_cases();
+    int cleared;
     load_tables("a", 1'b0);
     counter_baseline();
     start_traffic();
@@ -1624,6 +1994,10 @@ module rxe_cluster_tb;
     case_done("C4 clear_with_first_beat (sweep)");
     case_restore_both_banks();
     case_done("C5 restore_both_banks");
+    case_clear_every_context(cleared);
+    case_done("M4 clear_every_context (sweep)");
+    case_cleared_flow_tour(cleared);
+    case_done("M4 cleared_flow_tour (sweep)");
     finish_stream(8000);
     for (int flow = 256; flow < next_case_flow && flow < 512; flow += 17) registers.check_flow(flow);
     $display("model_cases: %0d flows, %0d packets, %0d records", next_case_flow - 256, packets_accepted, records_seen);
@@ -1689,6 +2063,7 @@ module rxe_cluster_tb;
     endcase
     if (figure != "") begin
       test_rate(test_name, figure);
+      if (test_name == "long_packets") test_slot_sweep();
       finish_run();
     end
   end
