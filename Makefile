@@ -22,7 +22,8 @@ ORFS_LANE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS='DFFHQx4_ASAP7_75t_L DFFHQx4_ASAP7_75t_R DFFHQx4_ASAP7_75t_SL'
 
 .PHONY: all ci lane lane-synth lane-constraints lane-floorplan lane-place lane-check \
-        lane-legalize lane-report lane-image check-floorplan
+        lane-legalize lane-cts lane-grt lane-route lane-finish lane-report lane-image \
+        lane-abstract check-floorplan
 
 all: lane
 
@@ -55,17 +56,61 @@ lane:
 lane-legalize:
 	$(ORFS_LANE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+# Clock tree, with setup and hold repair in its POST_CTS_TCL hook
+lane-cts:
+	$(ORFS_LANE) do-cts
+	$(MAKE) --no-print-directory lane-report LANE_STAGE=4_cts
+
+# Global route alone, so that congestion can be judged before the long step
+lane-grt:
+	$(ORFS_LANE) do-5_1_grt
+
+lane-route:
+	$(ORFS_LANE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+lane-finish:
+	$(ORFS_LANE) do-finish do-gds
+	$(MAKE) --no-print-directory lane-report LANE_STAGE=6_final
+
 LANE_STAGE   ?= 3_3_place_gp
 LANE_OBJECTS  = $(LANE_WORK)/objects/asap7/rxe_lane/base
 
 lane-report:
-	$(ORFS_LANE) run RUN_SCRIPT=$(CURDIR)/flow/rxe_lane/report_placed.tcl LANE_STAGE=$(LANE_STAGE)
+	$(ORFS_LANE) run RUN_SCRIPT=$(CURDIR)/flow/rxe_lane/report_stage.tcl LANE_STAGE=$(LANE_STAGE)
 
 lane-image: lane-report
 	klayout -b -r $(CURDIR)/flow/rxe_lane/layout_image.py \
 	  -rd layout=$(LANE_OBJECTS)/$(LANE_STAGE).def \
 	  -rd lefs=$$(cat $(LANE_OBJECTS)/$(LANE_STAGE).lefs) \
-	  -rd image=$(LANE_REPORTS)/$(LANE_STAGE).png
+	  -rd image=$(LANE_REPORTS)/$(LANE_STAGE).png \
+	  $(if $(LANE_IMAGE_LAYERS),-rd layers=$(LANE_IMAGE_LAYERS))
+
+# ============================================================================
+# Lane views for the cluster
+# ============================================================================
+
+LANE_VIEWS = $(LANE_WORK)/abstract
+
+# One session a corner, because a session with several gives every view the
+# slow clock-to-output. The routed database is used once it is newer than
+# the placed one.
+lane-abstract:
+	mkdir -p $(LANE_VIEWS)
+	rm -f $(LANE_VIEWS)/rxe_lane.lef $(LANE_VIEWS)/rxe_lane_*.lib $(LANE_VIEWS)/README.txt
+	stage=3_place; note="legal placement, ideal clock, placement parasitics"; \
+	if [ $(LANE_RESULTS)/6_final.odb -nt $(LANE_RESULTS)/3_place.odb ]; then \
+	  stage=6_final; note="routed layout, propagated clock, extracted parasitics"; \
+	fi; \
+	for corner in slow typical fast; do \
+	  lef=0; [ $$corner = slow ] && lef=1; \
+	  $(ORFS_LANE) run RUN_SCRIPT=$(CURDIR)/flow/rxe_lane/write_views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner LANE_VIEWS_STAGE=$$stage \
+	    LANE_VIEWS_DIR=$(LANE_VIEWS) LANE_VIEWS_LEF=$$lef > /dev/null || exit 1; \
+	  test -s $(LANE_VIEWS)/rxe_lane_$$corner.lib || exit 1; \
+	done; \
+	test -s $(LANE_VIEWS)/rxe_lane.lef && \
+	echo "rxe_lane views made from $$stage.odb ($$note)." > $(LANE_VIEWS)/README.txt
+	cat $(LANE_VIEWS)/README.txt
 
 # ============================================================================
 # Checks
@@ -100,8 +145,14 @@ include flow/cluster/cluster.mk
 # ============================================================================
 
 ci:
-	signoff run signoff/rxe_lane.toml --only lock,design,bench
-	signoff run signoff/rxe_cluster.toml --only lock,design,bench
-	rm -rf $(CI_WORK)/rxe_lane
+	signoff run signoff/rxe_lane.toml --only lock,design,bench,mutants --out $(CI_WORK)/signoff/rxe_lane
+	signoff run signoff/rxe_cluster.toml --only lock,design,bench,mutants --out $(CI_WORK)/signoff/rxe_cluster
+	rm -rf $(CI_WORK)/rxe_lane $(CI_WORK)/rxe_cluster
 	$(MAKE) --no-print-directory lane check-floorplan LANE_WORK=$(CI_WORK)/rxe_lane
-	signoff run signoff/rxe_lane.toml --early $(CI_WORK)/rxe_lane/results/asap7/rxe_lane/base/3_3_place_gp.odb
+	signoff run signoff/rxe_lane.toml --early $(CI_WORK)/rxe_lane/results/asap7/rxe_lane/base/3_3_place_gp.odb \
+	  --out $(CI_WORK)/signoff/rxe_lane.early
+	$(MAKE) --no-print-directory lane-legalize lane-abstract LANE_WORK=$(CI_WORK)/rxe_lane
+	$(MAKE) --no-print-directory cluster-synth CLUSTER_WORK=$(CI_WORK)/rxe_cluster \
+	  RXE_LANE_VIEWS=$(CI_WORK)/rxe_lane/abstract
+	signoff run signoff/rxe_cluster.toml --early $(CI_WORK)/rxe_cluster/results/asap7/rxe_cluster/base/1_2_yosys.v \
+	  -D lane_views=$(CI_WORK)/rxe_lane/abstract --out $(CI_WORK)/signoff/rxe_cluster.early

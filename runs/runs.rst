@@ -23,3 +23,24 @@ reached detailed routing, so no DRC count exists yet.
 .. _lane_place_1.rst: lane_place_1.rst
 .. _lane_place_2.rst: lane_place_2.rst
 .. _lane_place_3.rst: lane_place_3.rst
+
+The cluster runs are given in the table below. Their slack rests on lane
+views from a placed lane with an ideal clock, so every figure that involves
+a lane pin is an estimate. Overflow is the global router's total of
+overflowed edges, where it was run.
+
+.. table:: Runs of the cluster top
+
+   ======================== ============= ========= ========== ========= ========== ===== ========= ======== ============
+   run                      stage reached WNS (ps)  TNS (ps)   hold (ps) overflow   DRC   area um2  cells    utilization
+   ======================== ============= ========= ========== ========= ========== ===== ========= ======== ============
+   `cluster_place_1.rst`_   detail place  -259.3    -15,762.6  -6.6      --         --    --        27,007   53%
+   `cluster_place_2.rst`_   detail place  -532.9    -5,348.2   -10.8     254        --    --        25,879   52%
+   `cluster_place_3.rst`_   detail place  -108.9    -2,642.9   -10.9     --         --    3,022.8   24,546   52.4%
+   `cluster_place_4.rst`_   detail place  -118.2    -3,404.8   -11.9     132        --    3,095.5   24,517   52.4%
+   ======================== ============= ========= ========== ========= ========== ===== ========= ======== ============
+
+.. _cluster_place_1.rst: cluster_place_1.rst
+.. _cluster_place_2.rst: cluster_place_2.rst
+.. _cluster_place_3.rst: cluster_place_3.rst
+.. _cluster_place_4.rst: cluster_place_4.rst

@@ -6,6 +6,9 @@ include  = "signoff/rxe_cluster.limits.toml"
 design   = "designs/rxe_cluster.json"
 patience = 4
 
+[vars]
+lane_views = "build/rxe_lane/abstract"
+
 [files]
 synth = "build/rxe_cluster/results/asap7/rxe_cluster/base/1_2_yosys.v"
 odb   = "build/rxe_cluster/results/asap7/rxe_cluster/base/6_final.odb"
@@ -29,9 +32,9 @@ sdc  = ["flow/cluster/shift.sdc"]
 
 [[macro]]
 name  = "rxe_lane"
-lef   = "build/rxe_lane/abstract/rxe_lane.lef"
+lef   = "$lane_views/rxe_lane.lef"
 gds   = "build/rxe_lane/results/asap7/rxe_lane/base/6_final.gds"
-lib   = { slow = "build/rxe_lane/abstract/rxe_lane_slow.lib", typical = "build/rxe_lane/abstract/rxe_lane_typical.lib", fast = "build/rxe_lane/abstract/rxe_lane_fast.lib" }
+lib   = { slow = "$lane_views/rxe_lane_slow.lib", typical = "$lane_views/rxe_lane_typical.lib", fast = "$lane_views/rxe_lane_fast.lib" }
 model = ["rtl/lane/rxe_lane.sv"]
 
 [[macro]]
@@ -49,6 +52,18 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["rtl/macros/fakeram7_64x256.sv"]
+
+# ============================================================================
+# Port budgets beyond the lock
+# ============================================================================
+
+# In functional mode the scan ports take the stream's budget, since chains
+# 48 to 51 end on core_clk flops beside the stream registers.
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.47]
+output_ns = [0.0, 0.47]
 
 # ============================================================================
 # Scan

@@ -8,6 +8,7 @@ export DESIGN_NICKNAME = rxe_lane
 
 LANE_DIR    := $(abspath $(dir $(DESIGN_CONFIG)))
 PROJECT_DIR := $(abspath $(LANE_DIR)/../..)
+export LANE_DIR
 
 # ============================================================================
 # Synthesis
@@ -36,6 +37,9 @@ export ASAP7_USE_VT   = LVT RVT SLVT
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Read only where a session loads the typical corner alone (lane views)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # ============================================================================
 # Floorplan
@@ -71,6 +75,16 @@ export POST_GLOBAL_PLACE_TCL = $(LANE_DIR)/after_global_place.tcl
 # Clock tree and repair
 # ============================================================================
 
-# Hold repair aims 20 ps past zero, because the flow's hold slack after the
-# tree can differ from sign-off's by about that much
-export HOLD_SLACK_MARGIN = 20
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL  = $(LANE_DIR)/before_cts.tcl
+
+# Timing is repaired in the hook, after the SDC has been read again against
+# the built tree. SDC_FILE is no longer set there, so the path goes as LANE_SDC.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(LANE_DIR)/after_cts.tcl
+export LANE_SDC               = $(LANE_DIR)/rxe_lane.sdc
+
+# Hold is repaired to 10 ps. Flat timing at the cluster reads hold inside the
+# lane 4 to 6 ps worse than the lane alone, and the rest covers the step from
+# estimated to extracted wires.
+export HOLD_SLACK_MARGIN = 10

@@ -1,8 +1,8 @@
 # ============================================================================
-# layout_image.py : PNG picture of a placed DEF
+# layout_image.py : PNG picture of a lane DEF
 # ============================================================================
 
-# klayout -b -r layout_image.py -rd layout=X.def -rd lefs=A.lef,B.lef -rd image=X.png
+# klayout -b -r layout_image.py -rd layout=X.def -rd lefs=A.lef,B.lef -rd image=X.png [-rd layers=M2,M3]
 import pya
 
 options = pya.LoadLayoutOptions()
@@ -17,8 +17,12 @@ view.max_hier()
 view.set_config("text-visible", "false")
 view.set_config("ghost-cells-visible", "false")
 
-# Cell outlines, SRAM bodies (M4), M6 straps and the pins; the rest hides the cells
-shown = {"OUTLINE", "M4", "M6", "M3.PIN", "M5.PIN"}
+# Cell outlines, SRAM bodies (M4), M6 straps and the pins unless a list is
+# given; the rest hides the cells
+try:
+    shown = set(layers.split(","))
+except NameError:
+    shown = {"OUTLINE", "M4", "M6", "M3.PIN", "M5.PIN"}
 layer = view.begin_layers()
 while not layer.at_end():
     props = layer.current().dup()

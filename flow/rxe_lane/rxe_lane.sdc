@@ -57,7 +57,11 @@ if {$lane_mode eq "func"} {
 # Port environment
 # ============================================================================
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The lane views are written without the port driver, because
+# write_timing_model would add its delay to every arc of the view.
+if {![info exists lane_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # ============================================================================
@@ -82,8 +86,11 @@ set_output_delay {*}$outside -min 0            $outputs
 # ============================================================================
 
 if {$lane_mode ne "shift"} {
-  # scan_out carries shift data only, which moves on the 10 ns test clock, so
-  # its paths get eight core periods. The hold check stays at the same edge.
-  set_multicycle_path -setup 8 -to [get_ports scan_out*]
-  set_multicycle_path -hold  7 -to [get_ports scan_out*]
+  # scan_in and scan_out carry shift data only, which moves on the 10 ns test
+  # clock, so their paths get eight core periods. The hold check stays at the
+  # same edge.
+  set_multicycle_path -setup 8 -from [get_ports scan_in*]
+  set_multicycle_path -hold  7 -from [get_ports scan_in*]
+  set_multicycle_path -setup 8 -to   [get_ports scan_out*]
+  set_multicycle_path -hold  7 -to   [get_ports scan_out*]
 }

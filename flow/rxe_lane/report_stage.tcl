@@ -1,5 +1,5 @@
 # ============================================================================
-# report_placed.tcl : timing and size of the placed lane
+# report_stage.tcl : timing, clock skew and size of the lane at one stage
 # ============================================================================
 
 # LANE_STAGE names the database, 3_3_place_gp unless set
@@ -7,10 +7,37 @@ set stage 3_3_place_gp
 if {[info exists ::env(LANE_STAGE)]} {
   set stage $::env(LANE_STAGE)
 }
+set stage_number [string index $stage 0]
+
+# Each stage reads the SDC that was written with it, if there is one
+set sdc 2_floorplan.sdc
+if {[file exists $::env(RESULTS_DIR)/$stage.sdc]} {
+  set sdc $stage.sdc
+}
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $stage.odb 2_floorplan.sdc
-estimate_parasitics -placement
+load_design $stage.odb $sdc
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+if {$stage_number >= 4} {
+  set_propagated_clock [all_clocks]
+}
+
+# Extracted wires are read for each corner, because one read_spef for all of
+# them leaves fast-corner hold a few picoseconds off
+if {$stage_number == 6} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
+} else {
+  if {$stage_number >= 4} {
+    set_wire_rc -clock -layer M5
+  }
+  estimate_parasitics -placement
+}
 
 set block      [ord::get_db_block]
 set report_dir $::env(REPORTS_DIR)
@@ -29,12 +56,51 @@ puts $summary [format "%-24s %10.1f ps" "setup WNS (slow)" $setup_wns]
 puts $summary [format "%-24s %10.1f ps" "setup TNS (slow)" $setup_tns]
 puts $summary [format "%-24s %10.1f ps" "hold WNS (fast)" $hold_wns]
 puts $summary [format "%-24s %10.1f ps" "hold TNS (fast)" $hold_tns]
+puts $summary [format "%-24s %10.1f ps" "setup WNS (fast)" [sta::worst_slack -max -corner fast]]
+puts $summary [format "%-24s %10.1f ps" "hold WNS (slow)" [sta::worst_slack -min -corner slow]]
 
 report_checks -path_delay max -corner slow -group_path_count 5 \
   -fields {slew cap fanout} -format full_clock_expanded \
   > $report_dir/${stage}_setup_paths.txt
 report_checks -path_delay min -corner fast -group_path_count 5 \
   -fields {slew cap fanout} > $report_dir/${stage}_hold_paths.txt
+
+# ============================================================================
+# Clock arrival at port registers
+# ============================================================================
+
+# Registers on port paths against the mean arrival of all registers, at
+# each corner. scan_en and test_mode are held in both sign-off modes.
+if {$stage_number >= 4} {
+  source /opt/signoff/sdc.tcl
+  set arrivals [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    dict set arrivals [get_full_name $pin] $corners
+  }
+
+  set port_cells [concat \
+    [get_fanout -from [get_ports -quiet {beat_* restore_* save_grant record_take record_sent* core_rst_n scan_in*}] \
+       -endpoints_only -only_cells -flat] \
+    [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]]
+  set port_pins [lsort -unique [lmap cell $port_cells {
+    set name "[get_full_name $cell]/CLK"
+    if {![dict exists $arrivals $name]} continue
+    set name
+  }]]
+
+  foreach corner $::env(CORNERS) {
+    set all_times [lmap {pin corners} $arrivals {expr {[dict get $corners $corner] * 1e12}}]
+    set mean      [expr {[tcl::mathop::+ {*}$all_times] / [llength $all_times]}]
+    set port_times [lmap pin $port_pins {expr {[dict get $arrivals $pin $corner] * 1e12 - $mean}}]
+    puts $summary [format "%-24s %10.1f ps" "mean arrival ($corner)" $mean]
+    puts $summary [format "%-24s %10.1f ps" "register spread ($corner)" \
+      [expr {[tcl::mathfunc::max {*}$all_times] - [tcl::mathfunc::min {*}$all_times]}]]
+    puts $summary [format "%-24s %10s ps" "port registers ($corner)" \
+      [format "%.1f..%+.1f" [tcl::mathfunc::min {*}$port_times] [tcl::mathfunc::max {*}$port_times]]]
+  }
+  puts $summary [format "%-24s %10d" "port registers" [llength $port_pins]]
+  report_clock_skew > $report_dir/${stage}_clock_skew.txt
+}
 
 # ============================================================================
 # Failing endpoints by unit
