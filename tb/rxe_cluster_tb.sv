@@ -1834,6 +1834,58 @@ module rxe_cluster_tb;
     wait_idle(8000);
   endtask
 
+  // M7 at the lane: a context that has started the save of its flow gets a
+  // packet of that flow and then a new flow before it can request the first
+  // restore, so the lane queues the second request. Each round aims at one
+  // context of every lane. All sixteen contexts take two flows, and the flow
+  // with a record is the older one except in the target context, which
+  // therefore saves its older flow and keeps one flow behind a held record.
+  // The target context of each lane is then the only place for a new flow.
+  task automatic case_second_flow_queued();
+    int flows  [2][16];
+    int queued [4];
+    int first;
+    int missed;
+    missed = 0;
+    for (int target = 0; target < 4; target++) begin
+      ready_mode = READY_LOW;
+      for (int slot = 0; slot < 2; slot++) begin
+        for (int index = 0; index < 16; index++) begin
+          flows[slot][index] = new_flow(0);
+          send(flows[slot][index], 16, 1'b0, (index / 4 == target) == (slot == 1));
+        end
+      end
+      wait_stream_sent(2000);
+      wait_cycles(120);
+
+      // a packet of each held flow, then four new flows. Their second beat
+      // puts an unrelated flow number on the lane's beat bus.
+      first = packets_accepted;
+      for (int lane = 0; lane < 4; lane++) send(flows[1][4 * target + lane], 16, 1'b1, 1'b1);
+      for (int lane = 0; lane < 4; lane++) begin
+        queued[lane] = new_flow(lane & 1);
+        send(queued[lane], 24, 1'b1, 1'b1);
+      end
+      wait_stream_sent(2000);
+      wait_cycles(40);
+      ready_mode = READY_BURSTS;
+      wait_records_done(4000);
+      ready_mode = READY_HIGH;
+      wait_idle(4000);
+
+      for (int packet = 0; packet < 8; packet++) begin
+        if (!packet_location.exists(first + packet)
+            || packet_location[first + packet] != location_of(4 * target + packet % 4))
+          missed++;
+      end
+
+      // the queued flows continue from their saved offsets
+      for (int lane = 0; lane < 4; lane++) send(queued[lane], 16, 1'b1, 1'b1);
+      wait_idle(4000);
+    end
+    if (missed > 0) fail($sformatf("second_flow_queued: %0d of 32 packets missed their lane context", missed));
+  endtask
+
   // C3: the clear swept over the cycles around the save of its flow
   task automatic case_clear_on_save_write();
     for (int shift = -6; shift <= 14; shift += 2) begin
@@ -1986,6 +2038,8 @@ module rxe_cluster_tb;
     case_done("M6 backpressure_flow_hop");
     case_third_flow_held();
     case_done("M7 third_flow_held");
+    case_second_flow_queued();
+    case_done("M7 second_flow_queued");
     case_grant_port_spacing();
     case_done("C1 grant_port_spacing");
     case_clear_on_save_write();
