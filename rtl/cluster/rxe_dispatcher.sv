@@ -54,22 +54,63 @@ module rxe_dispatcher (
   localparam int         CONTEXTS    = 16;
   localparam int         SLOTS       = 2;
   localparam int         BANKS       = 2;
-  localparam int         QUEUE_DEPTH = 3;
+  localparam int         QUEUE_DEPTH = 4;
   localparam int         LEVELS      = 8;
   localparam logic [3:0] CREDITS     = 4'd8;
 
   // ==========================================================================
   // Stream input
   // ==========================================================================
+  // The stream is registered at the port before any logic, because the port
+  // net and the input delay leave too little of the cycle. in_ready is
+  // registered beside it, so the stage holds an accepted beat when both of
+  // its valid and ready copies are set.
+  logic         stage_clock;
+  logic         stage_valid;
+  logic         stage_ready;
+  logic [127:0] stage_data;
+  logic [15:0]  stage_keep;
+  logic [8:0]   stage_flow;
+  logic         stage_sop;
+  logic         stage_eop;
+
+  always_ff @(posedge core_clk) begin
+    stage_valid <= in_valid;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n_sync) begin
+      stage_ready <= 1'b0;
+    end else begin
+      stage_ready <= in_ready;
+    end
+  end
+
+  rxe_clock_gate u_stage_gate (
+    .clk        (core_clk),
+    .enable     (in_ready),
+    .test_enable(scan_en),
+    .gated_clk  (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
+    stage_data <= in_data;
+    stage_keep <= in_keep;
+    stage_flow <= in_flow;
+    stage_sop  <= in_sop;
+    stage_eop  <= in_eop;
+  end
+
+  // Framing of the staged beat
   logic       accept;
   logic       discard;
   logic       push;
   logic       packet_open;
   logic       packet_open_next;
-  logic [1:0] queue_count;
+  logic [2:0] queue_count;
 
-  assign accept  = in_valid && in_ready;
-  assign discard = !in_sop && !packet_open;
+  assign accept  = stage_valid && stage_ready;
+  assign discard = !stage_sop && !packet_open;
   assign push    = accept && !discard;
 
   // A sweep closes the packet, and beats up to the next in_sop are then discarded
@@ -78,7 +119,7 @@ module rxe_dispatcher (
     if (sweep_active) begin
       packet_open_next = 1'b0;
     end else if (push) begin
-      packet_open_next = !in_eop;
+      packet_open_next = !stage_eop;
     end
   end
 
@@ -91,40 +132,27 @@ module rxe_dispatcher (
   end
 
   // The queue has one entry more than the steady state needs. This keeps the
-  // placement decision out of in_ready, which must come from a register.
+  // placement decision out of in_ready, which must come from a register. A
+  // beat accepted in this cycle is not seen yet, so a high in_ready counts
+  // as one more entry. With enable low, in_ready is high at most every other
+  // cycle, so the end of the open packet is seen before the next beat.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n_sync) begin
       in_ready <= 1'b0;
     end else begin
       in_ready <= !sweep_active
-               && (control_enable || packet_open_next)
-               && ({1'b0, queue_count} + {2'b00, push} <= 3'd2);
+               && (control_enable || (packet_open_next && !in_ready))
+               && queue_count + 3'(push) + 3'(in_ready) <= 3'(QUEUE_DEPTH - 1);
     end
   end
 
   // Counter pulses
-  // The byte count is taken from a registered copy of in_keep, because the
-  // port leaves too little of the cycle for a 16-input count.
-  logic [15:0] counted_keep;
-  logic        counted_push;
-  logic [4:0]  keep_bytes;
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n_sync) begin
-      counted_push <= 1'b0;
-    end else begin
-      counted_push <= push;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    counted_keep <= in_keep;
-  end
+  logic [4:0] keep_bytes;
 
   always_comb begin
     keep_bytes = '0;
     for (int k = 0; k < 16; k++) begin
-      keep_bytes = keep_bytes + {4'd0, counted_keep[k]};
+      keep_bytes = keep_bytes + {4'd0, stage_keep[k]};
     end
   end
 
@@ -134,8 +162,8 @@ module rxe_dispatcher (
       beat_accepted   <= 1'b0;
       beat_dropped    <= 1'b0;
     end else begin
-      packet_accepted <= push && in_sop;
-      beat_accepted   <= counted_push;
+      packet_accepted <= push && stage_sop;
+      beat_accepted   <= push;
       beat_dropped    <= accept && discard;
     end
   end
@@ -148,7 +176,7 @@ module rxe_dispatcher (
   // Beat queue
   // ==========================================================================
   logic [1:0]   queue_write;
-  logic [1:0]   queue_read;
+  logic [3:0]   queue_read;
   logic [127:0] queue_data [QUEUE_DEPTH];
   logic [15:0]  queue_keep [QUEUE_DEPTH];
   logic [8:0]   queue_flow [QUEUE_DEPTH];
@@ -175,11 +203,11 @@ module rxe_dispatcher (
     );
 
     always_ff @(posedge entry_clock) begin
-      data_q <= in_data;
-      keep_q <= in_keep;
-      flow_q <= in_flow;
-      sop_q  <= in_sop;
-      eop_q  <= in_eop;
+      data_q <= stage_data;
+      keep_q <= stage_keep;
+      flow_q <= stage_flow;
+      sop_q  <= stage_sop;
+      eop_q  <= stage_eop;
     end
 
     assign queue_data[e] = data_q;
@@ -192,18 +220,18 @@ module rxe_dispatcher (
   always_ff @(posedge core_clk) begin
     if (!core_rst_n_sync) begin
       queue_write <= '0;
-      queue_read  <= '0;
+      queue_read  <= 4'b0001;
       queue_count <= '0;
     end else begin
       if (push) begin
-        queue_write <= queue_write == 2'(QUEUE_DEPTH - 1) ? 2'd0 : queue_write + 2'd1;
+        queue_write <= queue_write + 2'd1;
       end
 
       if (take) begin
-        queue_read <= queue_read == 2'(QUEUE_DEPTH - 1) ? 2'd0 : queue_read + 2'd1;
+        queue_read <= {queue_read[2:0], queue_read[3]};
       end
 
-      queue_count <= queue_count + {1'b0, push} - {1'b0, take};
+      queue_count <= queue_count + 3'(push) - 3'(take);
     end
   end
 
@@ -215,19 +243,34 @@ module rxe_dispatcher (
   logic         head_sop;
   logic         head_eop;
 
-  assign head_valid = queue_count != 2'd0;
-  assign head_data  = queue_data[queue_read];
-  assign head_keep  = queue_keep[queue_read];
-  assign head_flow  = queue_flow[queue_read];
-  assign head_sop   = queue_sop[queue_read];
-  assign head_eop   = queue_eop[queue_read];
-
-  // Flow of the beat that becomes the head once the current head is taken
-  logic [1:0] queue_after;
+  // The read pointer is one-hot, so that the head is an AND-OR of the
+  // entries and the entry after it is the same pointer rotated
+  logic [3:0] queue_after;
+  logic [8:0] queue_follow_flow;
   logic [8:0] follow_flow;
 
-  assign queue_after = queue_read == 2'(QUEUE_DEPTH - 1) ? 2'd0 : queue_read + 2'd1;
-  assign follow_flow = queue_count >= 2'd2 ? queue_flow[queue_after] : in_flow;
+  assign queue_after = {queue_read[2:0], queue_read[3]};
+  assign head_valid  = queue_count != 3'd0;
+
+  always_comb begin
+    head_data         = '0;
+    head_keep         = '0;
+    head_flow         = '0;
+    head_sop          = 1'b0;
+    head_eop          = 1'b0;
+    queue_follow_flow = '0;
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      head_data         = head_data | (queue_data[e] & {128{queue_read[e]}});
+      head_keep         = head_keep | (queue_keep[e] & {16{queue_read[e]}});
+      head_flow         = head_flow | (queue_flow[e] & {9{queue_read[e]}});
+      head_sop          = head_sop || (queue_sop[e] && queue_read[e]);
+      head_eop          = head_eop || (queue_eop[e] && queue_read[e]);
+      queue_follow_flow = queue_follow_flow | (queue_flow[e] & {9{queue_after[e]}});
+    end
+  end
+
+  // Flow of the beat that becomes the head once the current head is taken
+  assign follow_flow = queue_count[2] || queue_count[1] ? queue_follow_flow : stage_flow;
 
   // ==========================================================================
   // Residency table and credits
@@ -718,15 +761,17 @@ module rxe_dispatcher (
     end
   end
 
-  // in_ready low in this cycle means no beat can arrive in the next one
+  // in_ready low in this cycle means that no beat can reach the stage in
+  // the next one
   always_ff @(posedge core_clk) begin
     if (!core_rst_n_sync) begin
       status_drained <= 1'b0;
     end else begin
       status_drained <= !control_enable
                      && !in_ready
+                     && !accept
                      && !packet_open
-                     && queue_count == 2'd0
+                     && queue_count == 3'd0
                      && !hold_valid
                      && beat_valid == '0
                      && table_empty

@@ -57,6 +57,16 @@ module rxe_registers (
   localparam logic [11:0] FLOW_WRITE   = 12'h050;
   localparam logic [11:0] FLOW_READ    = 12'h054;
 
+  // Readable registers, one select bit each
+  localparam int SELECT_CONTROL      = 0;
+  localparam int SELECT_STATUS       = 1;
+  localparam int SELECT_PACKET_COUNT = 2;
+  localparam int SELECT_BYTE_COUNT   = 3;
+  localparam int SELECT_RECORD_COUNT = 4;
+  localparam int SELECT_DROP_COUNT   = 5;
+  localparam int SELECT_TABLE_ADDR   = 6;
+  localparam int SELECT_TABLE_DATA   = 7;
+
   localparam logic [1:0] KIND_TABLE_WRITE = 2'd0;
   localparam logic [1:0] KIND_TABLE_READ  = 2'd1;
   localparam logic [1:0] KIND_FLOW_WRITE  = 2'd2;
@@ -66,7 +76,11 @@ module rxe_registers (
   logic              table_data_selected;
   logic [3:0]        table_data_word;
   logic              address_mapped;
+  logic [15:0]       read_decode;
+  logic [15:0]       read_select;
   logic [31:0]       read_value;
+  logic              response_pending;
+  logic              error_pending;
   logic              table_command;
   logic              offline_command;
   logic              table_window_write;
@@ -110,40 +124,55 @@ module rxe_registers (
 
   always_comb begin
     address_mapped = 1'b1;
-    read_value     = '0;
+    read_decode    = '0;
     case (offset)
       CONTROL: begin
-        read_value[0] = control_enable;
+        read_decode[SELECT_CONTROL] = 1'b1;
       end
       STATUS: begin
-        read_value[1:0] = {drained, running};
+        read_decode[SELECT_STATUS] = 1'b1;
       end
       PACKET_COUNT: begin
-        read_value = packet_count;
+        read_decode[SELECT_PACKET_COUNT] = 1'b1;
       end
       BYTE_COUNT: begin
-        read_value = byte_count;
+        read_decode[SELECT_BYTE_COUNT] = 1'b1;
       end
       RECORD_COUNT: begin
-        read_value = record_count;
+        read_decode[SELECT_RECORD_COUNT] = 1'b1;
       end
       DROP_COUNT: begin
-        read_value = drop_count;
+        read_decode[SELECT_DROP_COUNT] = 1'b1;
       end
       TABLE_ADDR: begin
-        read_value[15:0] = {table_request_lane_mask, table_request_target, table_request_index};
+        read_decode[SELECT_TABLE_ADDR] = 1'b1;
       end
       COMMAND, FLOW_CLEAR, TABLE_WRITE, TABLE_READ, FLOW_WRITE, FLOW_READ: begin
-        read_value = '0;
+        read_decode = '0;
       end
       default: begin
         if (table_data_selected) begin
-          read_value = table_data[table_data_word];
+          read_decode[SELECT_TABLE_DATA +: 9] = 9'd1 << table_data_word;
         end else begin
           address_mapped = 1'b0;
         end
       end
     endcase
+  end
+
+  // Final select in the cycle after the request, from the registered decode
+  always_comb begin
+    read_value = ({31'd0, control_enable} & {32{read_select[SELECT_CONTROL]}})
+               | ({30'd0, drained, running} & {32{read_select[SELECT_STATUS]}})
+               | (packet_count & {32{read_select[SELECT_PACKET_COUNT]}})
+               | (byte_count & {32{read_select[SELECT_BYTE_COUNT]}})
+               | (record_count & {32{read_select[SELECT_RECORD_COUNT]}})
+               | (drop_count & {32{read_select[SELECT_DROP_COUNT]}})
+               | ({16'd0, table_request_lane_mask, table_request_target, table_request_index}
+                  & {32{read_select[SELECT_TABLE_ADDR]}});
+    for (int w = 0; w < 9; w++) begin
+      read_value = read_value | (table_data[w] & {32{read_select[SELECT_TABLE_DATA + w]}});
+    end
   end
 
   // ==========================================================================
@@ -173,23 +202,59 @@ module rxe_registers (
 
   assign write_accepted = register_request & register_write & ~request_error;
 
+  // Window word writes are decoded from the address alone, to keep the wide
+  // enable off the error logic. A window address is always mapped and never
+  // a command, so a sweep and a table access are its only refusals.
+  logic [8:0] table_word_write;
+
+  always_comb begin
+    for (int w = 0; w < 9; w++) begin
+      table_word_write[w] = register_request
+                         && register_write
+                         && !status_sweep
+                         && !table_busy
+                         && table_data_selected
+                         && table_data_word == 4'(w);
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n_sync)
+                   (table_word_write != '0) == (write_accepted && table_data_selected));
+
   // ==========================================================================
   // Response to the bridge
   // ==========================================================================
+  // The read takes two cycles, the decode in the request cycle and the
+  // select in the next, so the response follows the request by two cycles.
+  // A write or a refused transfer selects nothing and reads as zero.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n_sync) begin
+      response_pending <= 1'b0;
+      error_pending    <= 1'b0;
+      read_select      <= '0;
+    end else begin
+      response_pending <= register_request;
+      if (register_request) begin
+        error_pending <= request_error;
+        if (register_write || request_error) begin
+          read_select <= '0;
+        end else begin
+          read_select <= read_decode;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n_sync) begin
       register_response  <= 1'b0;
       register_read_data <= '0;
       register_error     <= 1'b0;
     end else begin
-      register_response <= register_request;
-      if (register_request) begin
-        register_error <= request_error;
-        if (register_write || request_error) begin
-          register_read_data <= '0;
-        end else begin
-          register_read_data <= read_value;
-        end
+      register_response <= response_pending;
+      if (response_pending) begin
+        register_error     <= error_pending;
+        register_read_data <= read_value;
       end
     end
   end
@@ -259,12 +324,16 @@ module rxe_registers (
   always_ff @(posedge core_clk) begin
     if (!core_rst_n_sync) begin
       table_data <= '0;
-    end else if (table_done && table_busy && table_request_kind == KIND_FLOW_READ) begin
-      table_data <= table_read_data;
-    end else if (table_done && table_busy && table_request_kind == KIND_TABLE_READ) begin
-      table_data[7:0] <= table_read_data[255:0];
-    end else if (write_accepted && table_data_selected) begin
-      table_data[table_data_word] <= register_write_data;
+    end else begin
+      for (int w = 0; w < 9; w++) begin
+        if (table_done && table_busy && table_request_kind == KIND_FLOW_READ) begin
+          table_data[w] <= table_read_data[32 * w +: 32];
+        end else if (table_done && table_busy && table_request_kind == KIND_TABLE_READ && w < 8) begin
+          table_data[w] <= table_read_data[32 * w +: 32];
+        end else if (table_word_write[w]) begin
+          table_data[w] <= register_write_data;
+        end
+      end
     end
   end
 
