@@ -27,7 +27,9 @@ reached detailed routing, so no DRC count exists yet.
 The cluster runs are given in the table below. Their slack rests on lane
 views from a placed lane with an ideal clock, so every figure that involves
 a lane pin is an estimate. Overflow is the global router's total of
-overflowed edges, where it was run.
+overflowed edges, where it was run. Slack in the table is that after
+placement, with ideal clocks, for every run. The clock tree of run 6 is
+given in its record.
 
 .. table:: Runs of the cluster top
 
@@ -38,9 +40,13 @@ overflowed edges, where it was run.
    `cluster_place_2.rst`_   detail place  -532.9    -5,348.2   -10.8     254        --    --        25,879   52%
    `cluster_place_3.rst`_   detail place  -108.9    -2,642.9   -10.9     --         --    3,022.8   24,546   52.4%
    `cluster_place_4.rst`_   detail place  -118.2    -3,404.8   -11.9     132        --    3,095.5   24,517   52.4%
+   `cluster_place_5.rst`_   detail place  +0.4      0.0        -3.3      0          --    3,085.1   24,541   52.4%
+   `cluster_cts_6.rst`_     detail place  +10.0     0.0        +0.4      --         --    3,216.6   26,278   52.4%
    ======================== ============= ========= ========== ========= ========== ===== ========= ======== ============
 
 .. _cluster_place_1.rst: cluster_place_1.rst
 .. _cluster_place_2.rst: cluster_place_2.rst
 .. _cluster_place_3.rst: cluster_place_3.rst
 .. _cluster_place_4.rst: cluster_place_4.rst
+.. _cluster_place_5.rst: cluster_place_5.rst
+.. _cluster_cts_6.rst: cluster_cts_6.rst

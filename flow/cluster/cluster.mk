@@ -5,7 +5,7 @@
 CLUSTER_FLOW  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 CLUSTER_ROOT  := $(abspath $(CLUSTER_FLOW)/../..)
 CLUSTER_WORK  ?= $(CLUSTER_ROOT)/build/rxe_cluster
-CLUSTER_CORES ?= 4
+CLUSTER_CORES ?= 6
 FLOW_HOME     ?= /opt/orfs/flow
 
 CLUSTER_RESULTS = $(CLUSTER_WORK)/results/asap7/rxe_cluster/base
@@ -25,7 +25,7 @@ CLUSTER_ORFS = $(MAKE) -C $(FLOW_HOME) \
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-route cluster-finish
+.PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route cluster-finish
 
 cluster-synth:
 	$(CLUSTER_ORFS) synth
@@ -39,6 +39,9 @@ cluster-place:
 cluster-cts:
 	$(CLUSTER_ORFS) cts
 
+cluster-grt:
+	$(CLUSTER_ORFS) grt
+
 cluster-route:
 	$(CLUSTER_ORFS) route
 
@@ -46,9 +49,30 @@ cluster-finish:
 	$(CLUSTER_ORFS) finish
 
 # ----------------------------------------------------------------------------
+# Lane views from the lane's clock tree stage
+# ----------------------------------------------------------------------------
+# Until the lane writes views from its routed layout, the top's tree is built
+# on views of the lane's 4_cts.odb. Give the make targets
+# RXE_LANE_SLOW_LIB=$(CLUSTER_LANE_VIEWS)/rxe_lane_slow.lib and the fast one.
+CLUSTER_LANE_VIEWS = $(CLUSTER_WORK)/lane_views_cts
+CLUSTER_LANE_ODB  ?= $(CLUSTER_ROOT)/build/rxe_lane/results/asap7/rxe_lane/base/4_cts.odb
+
+.PHONY: cluster-lane-views
+cluster-lane-views:
+	mkdir -p $(CLUSTER_LANE_VIEWS)
+	cp $(CLUSTER_LANE_ODB) $(CLUSTER_LANE_VIEWS)/rxe_lane_4_cts.odb
+	for corner in slow fast; do \
+	  $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CLUSTER_ROOT)/flow/rxe_lane/config.mk \
+	    WORK_HOME=$(CLUSTER_LANE_VIEWS)/work NUM_CORES=2 \
+	    DONT_USE_CELLS='DFFHQx4_ASAP7_75t_L DFFHQx4_ASAP7_75t_R DFFHQx4_ASAP7_75t_SL' \
+	    run RUN_SCRIPT=$(CLUSTER_FLOW)/lane_views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
+	    RXE_LANE_CTS_ODB=$(CLUSTER_LANE_VIEWS)/rxe_lane_4_cts.odb RXE_LANE_VIEWS_DIR=$(CLUSTER_LANE_VIEWS) || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
 # Restart from the stage before
 # ----------------------------------------------------------------------------
-.PHONY: cluster-redo-floorplan cluster-redo-place
+.PHONY: cluster-redo-floorplan cluster-redo-place cluster-redo-cts cluster-redo-grt
 
 cluster-redo-floorplan:
 	$(CLUSTER_ORFS) clean_floorplan
@@ -58,12 +82,21 @@ cluster-redo-place:
 	$(CLUSTER_ORFS) clean_place
 	$(CLUSTER_ORFS) place
 
+# The stage alone, on the database before it, whatever is newer upstream
+cluster-redo-cts:
+	$(CLUSTER_ORFS) do-cts
+
+cluster-redo-grt:
+	$(CLUSTER_ORFS) do-grt
+
 # ----------------------------------------------------------------------------
-# Reports on the placed top
+# Reports and pictures
 # ----------------------------------------------------------------------------
 .PHONY: cluster-timing cluster-congestion cluster-picture
 
-# Each corner is reported from a session with that corner alone.
+# Each corner is reported from a session with that corner alone. The
+# pictures take any stage's database, the placed one by default.
+CLUSTER_REPORT_ODB ?= $(CLUSTER_RESULTS)/3_place.odb
 CLUSTER_REPORT = $(CLUSTER_ORFS) RXE_REPORT_ODB=$(CLUSTER_RESULTS)/3_place.odb RXE_REPORT_DIR=$(CLUSTER_REPORTS)
 
 cluster-timing:
@@ -74,7 +107,7 @@ cluster-congestion:
 	$(CLUSTER_REPORT) RUN_LOG_NAME_STEM=cluster_congestion run RUN_SCRIPT=$(CLUSTER_FLOW)/report_congestion.tcl
 
 cluster-picture:
-	QT_QPA_PLATFORM=offscreen RXE_REPORT_ODB=$(CLUSTER_RESULTS)/3_place.odb RXE_REPORT_DIR=$(CLUSTER_REPORTS) \
+	QT_QPA_PLATFORM=offscreen RXE_REPORT_ODB=$(CLUSTER_REPORT_ODB) RXE_REPORT_DIR=$(CLUSTER_REPORTS) \
 	  openroad -gui -no_splash -threads $(CLUSTER_CORES) $(CLUSTER_FLOW)/picture.tcl
 
 .PHONY: cluster-clean

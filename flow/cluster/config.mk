@@ -77,6 +77,8 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export BUFFER_PORTS_ARGS      = -buffer_cell BUFx2_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL  = $(CLUSTER_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL         = $(CLUSTER_DIR)/port_buffers.tcl
+export POST_DETAIL_PLACE_TCL  = $(CLUSTER_DIR)/place_repair.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
@@ -84,6 +86,7 @@ export POST_GLOBAL_PLACE_TCL  = $(CLUSTER_DIR)/scan_stitch.tcl
 # Port delays follow the tree, so the constraints are read again after it
 # and timing is repaired in the hook rather than by the stock step.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(CLUSTER_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(CLUSTER_DIR)/post_cts.tcl
 export RXE_CLUSTER_SDC        = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 20
@@ -91,8 +94,14 @@ export HOLD_SLACK_MARGIN      = 20
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export POST_GLOBAL_ROUTE_TCL = $(CLUSTER_DIR)/report_timing.tcl
+
+# Overflow is reported rather than stopped on, so that timing at global
+# route is read on every run. The congestion report and the log give it.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
+                           -allow_congestion -verbose
 
 # ----------------------------------------------------------------------------
 # Reports

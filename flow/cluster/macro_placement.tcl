@@ -61,6 +61,11 @@ set lane_top [expr {$core_bottom + $lane_height}]
 # the west of the central channel and bank 1 stays R0 to its east, so that
 # every pin edge faces the channel. The 256x32 macros sit under the 256x256
 # macros with a cell-free corridor between them and another above.
+#
+# The 256x32 macros are flush with the outer edges of the 256x256 macros.
+# Under the central channel they left only 24 um, and the save, restore and
+# beat buses overflowed there on M4 and M6 where they turn up from the lanes.
+# Set outward, they leave a mouth of about 74 um.
 set channel_width  24.0
 set corridor       5.4
 set restore_margin 5.4
@@ -90,9 +95,9 @@ place_macro -macro_name [[lindex $active_macros 0] getName] \
 place_macro -macro_name [[lindex $active_macros 1] getName] \
   -location [list $channel_right $active_bottom] -orientation R0
 place_macro -macro_name [[lindex $state_macros 0] getName] \
-  -location [list [expr {$channel_left - $state_width}] $state_bottom] -orientation MY
+  -location [list [expr {$channel_left - $active_width}] $state_bottom] -orientation MY
 place_macro -macro_name [[lindex $state_macros 1] getName] \
-  -location [list $channel_right $state_bottom] -orientation R0
+  -location [list [expr {$channel_right + $active_width - $state_width}] $state_bottom] -orientation R0
 
 # ----------------------------------------------------------------------------
 # Save bus corridors
@@ -139,4 +144,6 @@ foreach macro $active_macros {
 foreach inst [concat $lanes $active_macros $state_macros] {
   $inst setPlacementStatus FIRM
 }
+set mouth [expr {$channel_width + 2 * ($active_width - $state_width)}]
 utl::info FLW 125 "Lanes end at [format %.2f $lane_top] um, store stack spans [format %.2f $state_bottom] to [format %.2f [expr {$active_bottom + $active_height}]] um."
+utl::info FLW 126 "Channel [format %.2f $channel_width] um between the 256x256 macros, [format %.2f $mouth] um between the 256x32 macros."

@@ -2,17 +2,24 @@
 # report_timing.tcl : placed top timing by unit
 # ============================================================================
 
-# The constraints are read afresh rather than from the stage's own copy, so
-# that a change to them shows without placing again.
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RXE_REPORT_ODB)
-read_sdc $::env(RXE_CLUSTER_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-
-set corner [lindex $::env(CORNERS) 0]
-set report [open $::env(RXE_REPORT_DIR)/cluster_timing_$corner.txt w]
+# Alone, the script reads a database with one corner, and the constraints
+# afresh rather than from the stage's own copy, so that a change to them
+# shows without placing again. Sourced after global route, it reports that
+# session with both corners and global route parasitics.
+if {[info exists ::env(RXE_REPORT_ODB)]} {
+  source $::env(SCRIPTS_DIR)/util.tcl
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(RXE_REPORT_ODB)
+  read_sdc $::env(RXE_CLUSTER_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  set corner [lindex $::env(CORNERS) 0]
+  set report_dir $::env(RXE_REPORT_DIR)
+} else {
+  set corner grt
+  set report_dir $::env(REPORTS_DIR)
+}
+set report [open $report_dir/cluster_timing_$corner.txt w]
 
 # ----------------------------------------------------------------------------
 # Summary
@@ -40,7 +47,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 puts $report "corner            $corner"
-puts $report "database          [file tail $::env(RXE_REPORT_ODB)]"
+if {[info exists ::env(RXE_REPORT_ODB)]} {
+  puts $report "database          [file tail $::env(RXE_REPORT_ODB)]"
+}
 puts $report "cells             $cells"
 puts $report "scan flops        $scan_flops"
 puts $report "cell area         [format %.1f $cell_area] um2"
@@ -101,10 +110,10 @@ foreach side {max min} {
 # ----------------------------------------------------------------------------
 # Worst paths
 # ----------------------------------------------------------------------------
-report_checks -path_delay max -group_path_count 5 -format end > $::env(RXE_REPORT_DIR)/cluster_paths_$corner.txt
-report_checks -path_delay max -fields {slew capacitance fanout} >> $::env(RXE_REPORT_DIR)/cluster_paths_$corner.txt
-report_checks -path_delay min -fields {slew capacitance fanout} >> $::env(RXE_REPORT_DIR)/cluster_paths_$corner.txt
-check_setup -verbose > $::env(RXE_REPORT_DIR)/cluster_check_setup_$corner.txt
+report_checks -path_delay max -group_path_count 5 -format end > $report_dir/cluster_paths_$corner.txt
+report_checks -path_delay max -fields {slew capacitance fanout} >> $report_dir/cluster_paths_$corner.txt
+report_checks -path_delay min -fields {slew capacitance fanout} >> $report_dir/cluster_paths_$corner.txt
+check_setup -verbose > $report_dir/cluster_check_setup_$corner.txt
 
 close $report
-puts [exec cat $::env(RXE_REPORT_DIR)/cluster_timing_$corner.txt]
+puts [exec cat $report_dir/cluster_timing_$corner.txt]

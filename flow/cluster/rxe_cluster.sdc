@@ -130,9 +130,11 @@ if {$cluster_mode eq "flow"} {
   set_multicycle_path -setup 8 -from [get_ports {scan_en test_mode}]
   set_multicycle_path -hold  7 -from [get_ports {scan_en test_mode}]
 
-  # Flow only: test_mode reaches the APB domain through the reset mux alone,
-  # which sign-off holds by case analysis in every mode.
-  set_false_path -from [get_ports test_mode] -to [get_clocks apb_clk]
+  # Flow only: scan_en and test_mode reach the APB domain as scan enables and
+  # through the reset mux, and sign-off holds both by case analysis in every
+  # mode. Once the tree is built, the crossing bound below would also count
+  # the core tree's mean arrival from their input delays (-274 ps).
+  set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks apb_clk]
 }
 
 # ----------------------------------------------------------------------------

@@ -80,42 +80,9 @@ estimate_parasitics -placement
 
 repair_timing_helper
 
-# repair_timing leaves hold misses on paths from input ports (RSZ-0064),
-# where the port registers are clocked after the mean arrival that the
-# input delays count from. Each such pin gets the smallest delay cell in a
-# round, while its setup slack keeps 30 ps, until the margin is met.
-set hold_margin $::env(HOLD_SLACK_MARGIN)
-set delay_cell  HB1xp67_ASAP7_75t_L
-set data_inputs {}
-foreach port [all_inputs -no_clocks] {
-  if {[get_full_name $port] ni {scan_en test_mode}} {
-    lappend data_inputs $port
-  }
-}
-for {set round 1} {$round <= 5} {incr round} {
-  set short {}
-  foreach corner {slow fast} {
-    foreach path_end [find_timing_paths -from $data_inputs -path_delay min -corner $corner \
-                        -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1] {
-      lappend short [get_full_name [$path_end pin]]
-    }
-  }
-  set inserted 0
-  foreach name [lsort -unique $short] {
-    set pin [get_pins $name]
-    if {[get_property $pin slack_max] < 30} {
-      continue
-    }
-    insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
-      -buffer_name port_hold
-    incr inserted
-  }
-  estimate_parasitics -placement
-  puts "cts: hold round $round, $inserted delay cells on [llength [lsort -unique $short]] input endpoints"
-  if {!$inserted} {
-    break
-  }
-}
+# Delay cells on the input paths that repair_timing leaves short of hold
+source $::env(LANE_DIR)/port_hold.tcl
+::lane_port_hold 30 {estimate_parasitics -placement}
 
 detailed_placement
 check_placement -verbose

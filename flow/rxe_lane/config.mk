@@ -88,3 +88,10 @@ export LANE_SDC               = $(LANE_DIR)/rxe_lane.sdc
 # lane 4 to 6 ps worse than the lane alone, and the rest covers the step from
 # estimated to extracted wires.
 export HOLD_SLACK_MARGIN = 10
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Delay cells on input paths again, against global routing parasitics
+export PRE_DETAIL_ROUTE_TCL = $(LANE_DIR)/before_detail_route.tcl

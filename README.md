@@ -8,49 +8,67 @@ at 850 MHz, 3.4 GB/s for the cluster, and a flow-context store keeps the
 state of 512 flows between packets. The kit is ASAP7 and the flow is
 OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-<img src="runs/lane_place_2.png" alt="placed match lane" width="160">
+<img src="runs/cluster_place_5.png" alt="placed cluster top" width="300">
 
-The picture is the match lane after global placement (run `lane_place_2`):
-the header and list SRAMs stand in the west column, reach and seed in the
-north-east, and every signal pin is on the north edge.
+The picture is the placed cluster top as a cell-density map (run
+`cluster_place_5`): four lanes in a row along the south edge, the
+flow-context store macros at the centre of the band above them, and every
+signal pin on the north edge.
 
 ## Status
 
-The design is not signed off. Both levels exist at full size in RTL and
-pass the testbench; the lane is placed; clock tree, routing and the
-cluster's placement are in progress. Figures below are from commit
-`c6ac9c5` and the runs named.
+The design is not signed off. Both levels are at full size, pass the
+testbench, and are placed with setup met at the slow corner; the lane and
+the top have a first clock tree, and neither is routed yet. The RTL is not
+frozen. Figures are from the commit that carries this README and the runs
+named, whose records are in `runs/`.
 
-| target | specification | measured | run |
+| target | specification | measured | source |
 |---|---|---|---|
-| core_clk, lane setup WNS (slow, ideal clocks, placed) | 1176 ps period, 0 ps | -1.8 ps | `lane_place_3` |
-| lane hold WNS (fast, before hold repair) | 0 ps | -5.2 ps | `lane_place_3` |
-| lane utilization | 54% start | 54.9% | `lane_place_3` |
-| lane SLVT share | at most 32% | 6.1% | `lane_place_3` |
-| lane cells (placed) | about 24,000 planned | 34,158 | `lane_place_3` |
-| rated throughput | 4,000 bytes per 1,000 cycles | 3,986 | bench `test=workload` |
-| 1,500-byte packets | about 0.3 bytes per cycle | 0.289 | bench `test=long_packets` |
-| cluster setup, hold, IR drop, DRC, LVS | signoff limits | not yet run | |
+| lane setup, slow, after clock tree | 1176 ps period, WNS 0 | -9.0 ps | run `lane_cts_3` |
+| lane hold, fast, after clock tree | WNS 0 | +1.3 ps | run `lane_cts_3` |
+| lane utilization, start | 54% | 55.8% | run `lane_cts_3` |
+| lane SLVT share | at most 32% | 6.1% | run `lane_place_3` |
+| lane cells, placed | about 24,000 planned | 36,252 | run `lane_cts_3` |
+| top setup, slow, placed and repaired | WNS 0 | +10.0 ps | run `cluster_cts_6` |
+| top hold, fast, placed | WNS 0 | +0.4 ps | run `cluster_cts_6` |
+| top global-route overflow | 0 | 0 | run `cluster_place_5` |
+| top utilization, start | 52% | 52.4% | run `cluster_cts_6` |
+| top SLVT share | at most 32% | 0% | run `cluster_place_5` |
+| top aspect ratio | about 1.5:1 | 1.50 | run `cluster_place_5` |
+| rated throughput | 4,000 bytes per 1,000 cycles | 3,998 | bench `test=workload` |
+| 1,500-byte packets | about 0.3 bytes per cycle | 0.290 | bench `test=long_packets` |
+| mutants, all / control | 85% / 70% | cluster 29 of 30, 20 of 20; lane 30 of 30, 19 of 20 | `signoff --only mutants` |
+| coverage, lines / branches | 90% / 90% | 99.6% / 99.4% (cluster) | `signoff --only coverage` |
+| routing, DRC, LVS, IR drop, power, sign-off timing | limits of `signoff/` | not yet run | |
+
+Slack after placement rests on lane views from an unrouted lane, and the
+SRAMs have typical views only, so every top figure is an estimate.
 
 ## Building and testing
 
-The project needs the `signoff` command on PATH (the sign-off checks),
-OpenROAD-flow-scripts in `$FLOW_HOME`, the ASAP7 kit, Yosys, Verilator,
-Icarus Verilog, KLayout and, for `make model` only, rumur from Debian's
-packages.
+The project needs the `signoff` command on PATH (the project's sign-off
+checks), OpenROAD-flow-scripts in `$FLOW_HOME`, the ASAP7 kit, Yosys,
+Verilator, Icarus Verilog and KLayout, and, for `make model` only, rumur
+from Debian's packages.
 
 The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run --only lock,design,bench` at both levels, the lane
-flow through global placement with its checks, and `signoff run --early`
-on the placed lane.
+It runs `signoff run --only lock,design,bench,mutants` at both levels, the
+lane flow through global placement with the floorplan and scan check,
+`signoff run --early` on the placed lane, and the cluster's synthesis with
+`signoff run --early` on its netlist. It takes about 50 minutes, beyond the
+20 minutes aimed at, most of it in the lane's global placement and the two
+mutant runs.
 
-Other targets: `make lane` (lane through global placement), `make
-check-floorplan`, `make model` (the Murphi models of the flow-ownership
-protocol, outside CI), and the cluster stages `make cluster-synth`,
-`cluster-floorplan` and `cluster-place`.
+Other targets: `make lane` and the lane stages (`lane-synth`,
+`lane-floorplan`, `lane-place`, `lane-legalize`, `lane-cts`, `lane-grt`,
+`lane-route`, `lane-finish`, `lane-abstract`), the cluster stages
+(`cluster-synth`, `cluster-floorplan`, `cluster-place`, `cluster-cts` and
+on), `make check-floorplan`, and `make model` (the Murphi models of the
+flow-ownership protocol, outside CI).
 
 ## Documents
 
