@@ -411,7 +411,11 @@ lanes is 158 um tall and holds the top's logic.
 The two 256x256 macros sit in the centre of the band, above the channel
 between lanes 1 and 2, with their pin edges facing a central channel that
 holds the arbiter and the store's data registers. The 256x32 macros sit
-below them and face the same channel. The stack is 84.0 + 42.0 = 126.0 um
+below them, flush with the outer edges of the 256x256 macros, and face the
+same channel. The channel between the 256x32 macros is thus 73.8 um wide
+at the mouth where the save, restore and beat buses turn up from the
+lanes, against 24 um between the 256x256 macros (run ``cluster_place_5``
+removed the 132 overflowed edges of the narrower mouth). The stack is 84.0 + 42.0 = 126.0 um
 tall, 136.8 um with two corridors of 5.4 um, and leaves 21 um of the band
 between the lanes and the 256x32 macros for the restore bus. The save
 buses reach the channel on M6 over the macros and through cell-free

@@ -5,9 +5,10 @@ Cluster run 6: registered stream, first clock tree
 Run 6 took the RTL that registers every ``in_*`` input at its pin and reads
 a register over two cycles through the flow of run 5, from synthesis. The
 port buffer script now also finds the buffers that the timing-driven placer
-had resized, so 285 buffers were moved under their pins. Placement was run
-with ``make cluster-cts``, whose placement part ran on the lane views of the
-lane's placed database. The clock tree was then built again on lane views
+had resized, so 285 buffers were moved under their pins. ``make cluster-cts``
+ran synthesis, floorplan and placement again, because the RTL and the lane
+views were newer than the databases of run 5, and placement used the lane
+views of the lane's placed database. The clock tree was then built again on lane views
 written from the lane's clock tree stage (section 2).
 
 1. Placement
@@ -47,10 +48,11 @@ or out of a lane met setup by at least 102.0 ps and hold by at least
 ================================
 
 The first tree, built on the lane views of the lane's placed database, put
-the lanes' clock pins at 2.2 to 4.9 ns and the top's registers at up to
-5.5 ns, with 908 delay buffers. Those views were written with an ideal clock
-inside the lane, so the lane's ``core_clk`` pin carries the clock pins of
-all its flops::
+the top's registers at up to 5.5 ns before repair (WNS -5,135.9 ps). Built
+again alone on the same database in ``build/rxe_cluster/diag``, it held 908
+delay buffers and reached the lanes' clock pins at 2.2 ns and more. Those
+views were written with an ideal clock inside the lane, so the lane's
+``core_clk`` pin carries the clock pins of all its flops::
 
    pin("core_clk") {
      capacitance : 960.3101;
@@ -100,10 +102,10 @@ before repair, the tree step reported::
    tns max -581671.06
 
 The macro tree reaches the lane pins at about 275 ps. The register tree
-starts behind 14 delay buffers (about 370 ps at the slow corner), which the
+starts behind 14 delay buffers (about 380 ps at the slow corner), which the
 builder added to allow for the lanes' insertion, and its flops then range
 from 359 ps (``u_registers.packet_count[8]``) to 913 ps
-(``u_dispatcher.stage_valid``), a skew of 554 ps among the top's own flops.
+(``u_dispatcher.stage_valid``), a skew of 554 ps among the top's flops.
 A tree built alone on the same database (``build/rxe_cluster/diag``) gave
 these three findings::
 
@@ -153,11 +155,15 @@ not the cause of the late leaf::
    tns max -561315.69
    [INFO RSZ-0094] Found 1843 endpoints with setup violations.
 
-Its repair and the global route after it were still running when this
-record was written (``build/rxe_cluster/logs_runs/cts6c.log`` and
-``grt6c.log``), so no figure after the tree is final. The global route
-estimate on the placed database of run 6, before the tree, finished without
-overflow::
+Its repair stalled in the same way (-197.6 ps at iteration 1,430, 1,843
+failing endpoints) and was stopped. The tree step was started a third time
+with ``TNS_END_PERCENT=5``, so that repair works on the worst 92 endpoints
+and the run reaches global route. That repair was at iteration 1,392 with
+the WNS at -171.1 ps, and it and the global route after it were still
+running when this record was written
+(``build/rxe_cluster/logs_runs/cts6d.log`` and ``grt6d.log``), so no figure
+after the tree is final. The global route estimate on the placed database
+of run 6, before the tree, finished without overflow::
 
    Total         14613510       1398929            9.57%             0 /  0 /  0
    [INFO GRT-0018] Total wirelength: 868163 um

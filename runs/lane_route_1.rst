@@ -32,7 +32,7 @@ had put on input paths. Hold on those paths then failed again, and
    [INFO RSZ-0032] Inserted 1 hold buffers.
 
 The stage's own figures were a setup WNS of -2.5 ps and a hold WNS of
--32.4 ps (hold TNS -300.0 ps), with 42,901 instances at 58.9%.
+-32.4 ps (hold TNS -300.0 ps), with 40,625 cells (taps aside) at 58.9%.
 
 2. Fix before detailed route
 ============================

@@ -3,8 +3,11 @@ Runs
 ====
 
 Each row is a run that decided something. Its record gives the cause, the
-fix and the tool's own lines. Slack is at the slow corner (setup) and the
-fast corner (hold), from placement parasitics with ideal clocks.
+fix and the tool's own lines. Setup slack is at the slow corner. Hold slack
+is at the fast corner up to detailed placement, and the worse of the two
+corners after the clock tree. Slack is from placement parasitics with ideal
+clocks up to detailed placement, with propagated clocks after the tree, and
+from global routing parasitics at global route.
 
 .. table:: Runs of the match lane
 
@@ -14,15 +17,26 @@ fast corner (hold), from placement parasitics with ideal clocks.
    `lane_place_1.rst`_    global place  -95.7     -259.1    -5.2      1.22%      --    5,313.0   34,076   55.1%
    `lane_place_2.rst`_    global place  -3.2      -3.7      -5.2      1.22%      --    5,313.0   34,076   55.1%
    `lane_place_3.rst`_    detail place  -1.8      -1.8      -5.2      --         --    5,322.0   34,158   55.2%
+   `lane_place_4.rst`_    detail place  -39.7     -128.6    -6.4      1.63%      --    5,521.1   36,791   56.2%
+   `lane_cts_1.rst`_      clock tree    -38.8     -84.5     -47.3     --         --    5,958.3   39,535   58.3%
+   `lane_cts_2.rst`_      clock tree    -25.2     -25.2     -28.8     --         --    5,959.4   39,544   58.3%
+   `lane_cts_3.rst`_      clock tree    -9.0      -27.7     +1.3      1.48%      --    6,063.4   40,412   58.8%
+   `lane_route_1.rst`_    global route  -2.5      -2.5      -32.4     0          --    6,091.0   40,625   58.9%
    ====================== ============= ========= ========= ========= ========== ===== ========= ======== ============
 
 The area is that of the standard cells without taps. Overflow is the share
-of tiles that the global placer's routing estimate overflows. No run has
-reached detailed routing, so no DRC count exists yet.
+of tiles that the global placer's routing estimate overflows, or the global
+router's overflow once a run reaches global route. Run 7 (``lane_cts_3``)
+was placed afresh after an RTL change, so its overflow is that placement's.
 
 .. _lane_place_1.rst: lane_place_1.rst
 .. _lane_place_2.rst: lane_place_2.rst
 .. _lane_place_3.rst: lane_place_3.rst
+.. _lane_place_4.rst: lane_place_4.rst
+.. _lane_cts_1.rst: lane_cts_1.rst
+.. _lane_cts_2.rst: lane_cts_2.rst
+.. _lane_cts_3.rst: lane_cts_3.rst
+.. _lane_route_1.rst: lane_route_1.rst
 
 The cluster runs are given in the table below. Their slack rests on lane
 views from a placed lane with an ideal clock, so every figure that involves
@@ -41,7 +55,7 @@ given in its record.
    `cluster_place_3.rst`_   detail place  -108.9    -2,642.9   -10.9     --         --    3,022.8   24,546   52.4%
    `cluster_place_4.rst`_   detail place  -118.2    -3,404.8   -11.9     132        --    3,095.5   24,517   52.4%
    `cluster_place_5.rst`_   detail place  +0.4      0.0        -3.3      0          --    3,085.1   24,541   52.4%
-   `cluster_cts_6.rst`_     detail place  +10.0     0.0        +0.4      --         --    3,216.6   26,278   52.4%
+   `cluster_cts_6.rst`_     clock tree    +10.0     0.0        +0.4      0          --    3,216.6   26,278   52.4%
    ======================== ============= ========= ========== ========= ========== ===== ========= ======== ============
 
 .. _cluster_place_1.rst: cluster_place_1.rst

@@ -6,8 +6,8 @@
 # where the port registers are clocked after the mean arrival that the input
 # delays count from. Each failing pin gets the smallest delay cell in a
 # round, while its setup slack stays above setup_floor (ps), until the hold
-# margin is met. The body between the rounds names the command that places
-# the new cells and updates the parasitics.
+# margin is met. After each round the update script places the new cells and
+# refreshes the parasitics.
 proc ::lane_port_hold {setup_floor update} {
   set hold_margin $::env(HOLD_SLACK_MARGIN)
   set delay_cell  HB1xp67_ASAP7_75t_L
