@@ -55,3 +55,25 @@ first and runs the detailed placer once before the first round::
 
 Hold is met at both corners after the hook, although 104 input endpoints
 stay under the 10 ps margin, held back by their setup slack.
+
+3. Detailed route
+=================
+
+Detailed routing runs on M1 to M6 with 8 threads. Its first pass took 40
+minutes on the shared machine and ended with the markers below, a usual
+count for this kit before the repair passes::
+
+   [INFO DRT-0199]   Number of violations = 21327.
+   eolKeepOut           0   5985      0   1263      0    759      0    127      0      3
+   [INFO DRT-0267] cpu time = 05:08:32, elapsed time = 00:39:54, memory = 15165.94 (MB), peak = 16567.79 (MB)
+   Total wire length = 391530 um.
+   Total number of vias = 528818.
+
+4. Not checked
+==============
+
+The repair passes of the detailed router, fill, the final report and the
+GDS had not finished when this record was written, so no DRC count,
+extracted slack or layout picture is given here. The lane views will be
+written again from ``6_final.odb`` with ``make lane-abstract``, and the
+sign-off run follows it.

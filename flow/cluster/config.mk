@@ -16,8 +16,8 @@ export CLUSTER_DIR
 # The lane views come from the lane's own flow, one Liberty file per corner.
 RXE_LANE_VIEWS    ?= $(PROJECT_DIR)/build/rxe_lane/abstract
 RXE_LANE_LEF      ?= $(RXE_LANE_VIEWS)/rxe_lane.lef
-RXE_LANE_SLOW_LIB ?= $(RXE_LANE_VIEWS)/rxe_lane_slow.lib
-RXE_LANE_FAST_LIB ?= $(RXE_LANE_VIEWS)/rxe_lane_fast.lib
+export RXE_LANE_SLOW_LIB ?= $(RXE_LANE_VIEWS)/rxe_lane_slow.lib
+export RXE_LANE_FAST_LIB ?= $(RXE_LANE_VIEWS)/rxe_lane_fast.lib
 
 STORE_MACROS = fakeram7_256x256 fakeram7_256x32
 STORE_LEFS   = $(foreach macro,$(STORE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)

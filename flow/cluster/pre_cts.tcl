@@ -1,18 +1,33 @@
 # ============================================================================
-# pre_cts.tcl : store clock pins off the macro tree
+# pre_cts.tcl : macro clock pins off the tree
 # ============================================================================
 
-# The tree builder puts SRAMs on the macro tree with the lanes, which is
-# balanced for the lanes' insertion delay, so the SRAMs would be clocked far
-# from the flops that feed them. Their clock pins are taken off here and put
-# on the register tree in post_cts.tcl.
-set ::store_clock_pins {}
+# The platform estimates clock wires at 51 ohm/um, while the tree is routed
+# on M5 and above (19 ohm/um). The lower figure gives a shorter tree and
+# arrivals that hold at global route.
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------------
+# Store and lane clock pins
+# ----------------------------------------------------------------------------
+# The tree builder puts every block and every clock gate on one macro tree,
+# and balances it against the registers by delay buffers. With the lanes'
+# insertion among them, the gates landed 490 ps deep and the gated flops up
+# to 550 ps after the free ones. The lanes and SRAMs are therefore taken off
+# here, the tree is built on the top's own flops and gates, and post_cts.tcl
+# hangs the SRAMs on the register tree and the lanes on a trunk of their own.
+set ::macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match fakeram7_* [[$inst getMaster] getName]]} {
+  set master_name [[$inst getMaster] getName]
+  if {[string match fakeram7_* $master_name]} {
+    set pin_name clk
+  } elseif {$master_name eq "rxe_lane"} {
+    set pin_name core_clk
+  } else {
     continue
   }
-  set clock_pin [$inst findITerm clk]
-  lappend ::store_clock_pins [list [$inst getName] [[$clock_pin getNet] getName]]
+  set clock_pin [$inst findITerm $pin_name]
+  lappend ::macro_clock_pins [list [$inst getName] $pin_name [[$clock_pin getNet] getName]]
   $clock_pin disconnect
 }
-utl::info FLW 161 "Took [llength $::store_clock_pins] store clock pins off the tree."
+utl::info FLW 161 "Took [llength $::macro_clock_pins] macro clock pins off the tree."
