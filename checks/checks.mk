@@ -1,0 +1,57 @@
+# ============================================================================
+# checks.mk : project checks that sign-off does not make
+# ============================================================================
+
+CHECKS_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+CHECKS_ROOT   := $(abspath $(CHECKS_DIR)/..)
+CHECKS_WORK   ?= $(CHECKS_ROOT)/build/checks
+CHECKS_CASES   = $(CHECKS_ROOT)/tests/cases/checks
+CHECKS_FAULTS  = $(CHECKS_WORK)/faults
+
+CHECKS_LANE_RESULTS    = $(CHECKS_ROOT)/build/rxe_lane/results/asap7/rxe_lane/base
+CHECKS_CLUSTER_RESULTS = $(CHECKS_ROOT)/build/rxe_cluster/results/asap7/rxe_cluster/base
+
+.PHONY: check-xstate check-scan-shift check-targets check-faults
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+check-xstate:
+	python3 $(CHECKS_DIR)/check_xstate.py --work $(CHECKS_WORK)/xstate
+
+check-scan-shift:
+	python3 $(CHECKS_DIR)/check_scan_shift.py --work $(CHECKS_WORK)/scan
+
+check-targets:
+	openroad -python -no_splash $(CHECKS_DIR)/check_targets.py
+
+# ============================================================================
+# Each check on its bad input
+# ============================================================================
+
+# Runs a check that must fail, and requires its log to hold the given line
+define check_fails
+	@mkdir -p $(CHECKS_FAULTS)
+	@if $(1) > $(CHECKS_FAULTS)/$(2).log 2>&1; then \
+	  echo "check-faults: $(2) passed on its bad input"; exit 1; fi
+	@grep -q "$(3)" $(CHECKS_FAULTS)/$(2).log || \
+	  { echo "check-faults: $(2) failed without '$(3)'"; tail -5 $(CHECKS_FAULTS)/$(2).log; exit 1; }
+	@echo "check-faults: $(2) fails as it must: $$(grep -m1 "$(3)" $(CHECKS_FAULTS)/$(2).log)"
+endef
+
+# The two damaged databases are made from the current builds, because a copy
+# of either would be over 20 MB.
+check-faults:
+	$(call check_fails,python3 $(CHECKS_DIR)/check_xstate.py --work $(CHECKS_FAULTS)/xstate \
+	  --replace $(CHECKS_CASES)/rxe_match_output.sv,xstate_unreset_register,XSTATE ERROR .* record_valid)
+	$(call check_fails,openroad -python -no_splash $(CHECKS_DIR)/check_targets.py \
+	  --lane-config $(CHECKS_CASES)/lane_config_wrong_utilization.mk,targets_utilization,FAIL  utilization lane)
+	openroad -python -no_splash $(CHECKS_CASES)/pin_to_south.py \
+	  $(CHECKS_CLUSTER_RESULTS)/3_place.odb $(CHECKS_FAULTS)/rxe_cluster_south_pin.odb
+	$(call check_fails,openroad -python -no_splash $(CHECKS_DIR)/check_targets.py \
+	  --cluster-odb $(CHECKS_FAULTS)/rxe_cluster_south_pin.odb,targets_south_pin,FAIL  north pins top)
+	openroad -python -no_splash $(CHECKS_CASES)/swap_scan_inputs.py \
+	  $(CHECKS_LANE_RESULTS)/3_place.odb $(CHECKS_FAULTS)/rxe_lane_swapped_scan.odb
+	$(call check_fails,python3 $(CHECKS_DIR)/check_scan_shift.py --work $(CHECKS_FAULTS)/scan \
+	  --lane-odb $(CHECKS_FAULTS)/rxe_lane_swapped_scan.odb,scan_swapped_inputs,chain 3 starts at scan_in\[7\])

@@ -1,0 +1,97 @@
+# ============================================================================
+# lane_config_wrong_utilization.mk : lane settings with the core shrunk
+# ============================================================================
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = rxe_lane
+export DESIGN_NICKNAME = rxe_lane
+
+LANE_DIR    := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_DIR := $(abspath $(LANE_DIR)/../..)
+export LANE_DIR
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export VERILOG_FILES      = $(sort $(wildcard $(PROJECT_DIR)/rtl/lane/*.sv)) \
+                            $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv))
+export SDC_FILE           = $(LANE_DIR)/rxe_lane.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS         = -noabc
+export ADDER_MAP_FILE     =
+export CORNER             = WC
+
+# The SDC sets its period through a variable, which the stock parser can't read
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+
+# The macros are black boxes from their Liberty views, never the models in rtl/macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# LVT comes first, so flops and clock buffers are LVT
+export ASAP7_USE_VT   = LVT RVT SLVT
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Read only where a session loads the typical corner alone (lane views)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# 11,068 um2 of cells after the scan swap and SRAMs at 54% give 20,496 um2 of
+# core, 110.016 by 186.3 um, inside a 1.08 um margin that holds the pins
+export DIE_AREA  = 0 0 112.176 188.46
+export CORE_AREA = 1.08 1.08 101.096 167.38
+
+export PRE_FLOORPLAN_TCL   = $(LANE_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(LANE_DIR)/macros.tcl
+export PDN_TCL             = $(LANE_DIR)/pdn.tcl
+
+# Pins go in as the footprint script, so that the IO placement stage keeps them
+export FOOTPRINT_TCL = $(LANE_DIR)/pins.tcl
+
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M6
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(LANE_DIR)/after_global_place.tcl
+
+# ============================================================================
+# Clock tree and repair
+# ============================================================================
+
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL  = $(LANE_DIR)/before_cts.tcl
+
+# Timing is repaired in the hook, after the SDC has been read again against
+# the built tree. SDC_FILE is no longer set there, so the path goes as LANE_SDC.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(LANE_DIR)/after_cts.tcl
+export LANE_SDC               = $(LANE_DIR)/rxe_lane.sdc
+
+# Hold is repaired to 10 ps. Flat timing at the cluster reads hold inside the
+# lane 4 to 6 ps worse than the lane alone, and the rest covers the step from
+# estimated to extracted wires.
+export HOLD_SLACK_MARGIN = 10
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Delay cells on input paths again, against global routing parasitics
+export PRE_DETAIL_ROUTE_TCL = $(LANE_DIR)/before_detail_route.tcl
