@@ -36,6 +36,10 @@ named, whose records are in `runs/`.
 | top utilization, start | 52% | 52.4% | run `cluster_cts_6` |
 | top SLVT share | at most 32% | 0% | run `cluster_place_5` |
 | top aspect ratio | about 1.5:1 | 1.50 | run `cluster_place_5` |
+| channels between lanes | at most 12 um | 10.8 um | `make check-targets` |
+| lane SLVT share after global route | at most 32% | 8.3% | `make check-targets`, run `lane_route_1` |
+| no unknown control output after reset | none | none (Icarus, four-state) | `make check-xstate` |
+| scan shift through every chain | all chains intact | lane 12, cluster 53, 0 wrong bits | `make check-scan-shift`, placed netlists |
 | rated throughput | 4,000 bytes per 1,000 cycles | 3,998 | bench `test=workload` |
 | 1,500-byte packets | about 0.3 bytes per cycle | 0.290 | bench `test=long_packets` |
 | mutants, all / control | 85% / 70% | cluster 29 of 30, 20 of 20; lane 30 of 30, 19 of 20 | `signoff --only mutants` |
@@ -67,8 +71,11 @@ Other targets: `make lane` and the lane stages (`lane-synth`,
 `lane-floorplan`, `lane-place`, `lane-legalize`, `lane-cts`, `lane-grt`,
 `lane-route`, `lane-finish`, `lane-abstract`), the cluster stages
 (`cluster-synth`, `cluster-floorplan`, `cluster-place`, `cluster-cts` and
-on), `make check-floorplan`, and `make model` (the Murphi models of the
-flow-ownership protocol, outside CI).
+on), `make check-floorplan`, `make model` (the Murphi models of the
+flow-ownership protocol, outside CI), and the project's own checks of what
+`signoff` does not measure: `make check-xstate`, `check-scan-shift`,
+`check-targets` and `check-faults`, which shows each of them failing on a
+bad input from `tests/cases/checks/`.
 
 ## Documents
 
