@@ -120,23 +120,24 @@ that covers it.
      - high (outline frozen for the update)
      - Lane outline about 105 by 186 um, set from the first synthesis.
      - flow synthesis of ``rxe_lane`` (cell count), lane floorplan
-       (utilization report), ``signoff run`` check ``size``
+       (utilization report, run ``lane_place_1``: 112.2 by 188.5 um),
+       ``make check-targets``, ``signoff run`` check ``size``
    * - B2
      - Reach and seed stacked are 93.6 um tall in an 85 um half. The west
        column of 168 um leaves 1 um in a 170 um lane.
      - high
      - Taller outline, the east macros in the northern part, the tail
        reaching west of the centre.
-     - lane floorplan, ``signoff run`` checks ``macros`` and
-       ``placement``
+     - lane floorplan (``make check-floorplan``, run ``lane_place_3``),
+       ``signoff run`` checks ``macros`` and ``placement``
    * - B3
      - At 52%, 4 x 19,500 + 6,288 + 1,500 um2 need about 165,000 um2, and
        the 126 um store stack does not fit a 120 um band.
      - high
      - Top outline about 500 by 333 um, set from the lanes and the top's
        synthesis.
-     - top floorplan (utilization report), ``signoff run`` check
-       ``macros``
+     - top floorplan (utilization report, run ``cluster_place_2``: 519.5
+       by 346.4 um core, 158 um band), ``signoff run`` check ``macros``
    * - B4
      - Each side of the store channel offers about 2,000 usable horizontal
        tracks. The west side needs 1,584 wires (79%) before the macro power
@@ -146,6 +147,9 @@ that covers it.
        judged at global route, and a two-beat transfer as the fallback
        within the 8-cycle restore.
      - top global route, with the congestion map kept in the run record
+       (run ``cluster_place_4``: 132 overflowed edges at the mouth between
+       the 256x32 macros; run ``cluster_place_5``: none after the mouth
+       was widened to 73.8 um)
    * - B5
      - Net budgets are about 957 and 808 ps, not 1,000 and 820. An SLVT
        flip-flop that becomes LVT costs about 17 ps, and a decomposed xp33
