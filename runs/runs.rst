@@ -22,7 +22,12 @@ from global routing parasitics at global route.
    `lane_cts_2.rst`_      clock tree    -25.2     -25.2     -28.8     --         --    5,959.4   39,544   58.3%
    `lane_cts_3.rst`_      clock tree    -9.0      -27.7     +1.3      1.48%      --    6,063.4   40,412   58.8%
    `lane_route_1.rst`_    global route  -2.5      -2.5      -32.4     0          --    6,091.0   40,625   58.9%
+   `lane_trial_1.rst`_    global route  -58.1     -2,748.0  -28.0     --         --    6,091.0   40,625   58.9%
    ====================== ============= ========= ========= ========= ========== ===== ========= ======== ============
+
+The row ``lane_trial_1`` is the trial extraction of ``lane_route_1``'s
+database at 1.12 times the M1 to M7 capacitance, the kit update's wire
+change, with no repair.
 
 The area is that of the standard cells without taps. Overflow is the share
 of tiles that the global placer's routing estimate overflows, or the global
@@ -37,13 +42,15 @@ was placed afresh after an RTL change, so its overflow is that placement's.
 .. _lane_cts_2.rst: lane_cts_2.rst
 .. _lane_cts_3.rst: lane_cts_3.rst
 .. _lane_route_1.rst: lane_route_1.rst
+.. _lane_trial_1.rst: lane_trial_extraction_1.rst
 
-The cluster runs are given in the table below. Their slack rests on lane
-views from a placed lane with an ideal clock, so every figure that involves
-a lane pin is an estimate. Overflow is the global router's total of
-overflowed edges, where it was run. Slack in the table is that after
-placement, with ideal clocks, for every run. The clock tree of run 6 is
-given in its record.
+The cluster runs are given in the table below. Runs 1 to 6 rest on lane
+views from a placed lane with an ideal clock, and run 7 on views from the
+lane's clock tree stage, so every figure that involves a lane pin is an
+estimate. Overflow is the global router's total of overflowed edges, where
+it was run. Slack in the table is that after placement, with ideal clocks,
+for runs 1 to 6, whose clock tree is given in the record of run 6. Run 7
+gives the slack at global route after repair.
 
 .. table:: Runs of the cluster top
 
