@@ -50,7 +50,9 @@ lane's clock tree stage, so every figure that involves a lane pin is an
 estimate. Overflow is the global router's total of overflowed edges, where
 it was run. Slack in the table is that after placement, with ideal clocks,
 for runs 1 to 6, whose clock tree is given in the record of run 6. Run 7
-gives the slack at global route after repair.
+gives the slack at global route before repair, because that repair was
+stopped, and the area and cells of the database it started from. Run 8
+gives the slack of its clock tree step, with placement parasitics.
 
 .. table:: Runs of the cluster top
 
@@ -63,6 +65,8 @@ gives the slack at global route after repair.
    `cluster_place_4.rst`_   detail place  -118.2    -3,404.8   -11.9     132        --    3,095.5   24,517   52.4%
    `cluster_place_5.rst`_   detail place  +0.4      0.0        -3.3      0          --    3,085.1   24,541   52.4%
    `cluster_cts_6.rst`_     clock tree    +10.0     0.0        +0.4      0          --    3,216.6   26,278   52.4%
+   `cluster_cts_7.rst`_     global route  -369.9    -213,735.7 -172.3    0          --    3,960.9   32,140   52.9%
+   `cluster_cts_8.rst`_     clock tree    -19.1     -23.9      +18.9     --         --    3,950.8   32,035   52.8%
    ======================== ============= ========= ========== ========= ========== ===== ========= ======== ============
 
 .. _cluster_place_1.rst: cluster_place_1.rst
@@ -71,3 +75,5 @@ gives the slack at global route after repair.
 .. _cluster_place_4.rst: cluster_place_4.rst
 .. _cluster_place_5.rst: cluster_place_5.rst
 .. _cluster_cts_6.rst: cluster_cts_6.rst
+.. _cluster_cts_7.rst: cluster_cts_7.rst
+.. _cluster_cts_8.rst: cluster_cts_8.rst

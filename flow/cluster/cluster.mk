@@ -89,6 +89,11 @@ cluster-redo-cts:
 cluster-redo-grt:
 	$(CLUSTER_ORFS) do-grt
 
+# Global route and repair without the stock step's pin access
+.PHONY: cluster-global-route
+cluster-global-route:
+	$(CLUSTER_ORFS) run RUN_SCRIPT=$(CLUSTER_FLOW)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+
 # ----------------------------------------------------------------------------
 # Reports and pictures
 # ----------------------------------------------------------------------------

@@ -5,7 +5,6 @@
 set block        [ord::get_db_block]
 set micron       [$block getDbUnitsPerMicron]
 set clock_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-set stage_length [expr {60 * $micron}]
 
 # ----------------------------------------------------------------------------
 # Tree helpers
@@ -60,8 +59,8 @@ proc tap_for {net target} {
 }
 
 proc add_clock_buffer {name input_net x y} {
-  global block clock_buffer
-  set buffer [odb::dbInst_create $block $clock_buffer $name]
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] $name]
   set net [odb::dbNet_create $block clknet_$name]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $input_net
@@ -103,9 +102,11 @@ utl::info FLW 170 "Tree on the top's own sinks: [llength $register_pins] flops, 
 # Late leaves
 # ----------------------------------------------------------------------------
 # The builder clusters stray flops along the top edge into leaves up to
-# 150 um across, which put them 100 ps behind the mean. Each flop later than
-# 25 ps behind the mean moves to the nearest leaf of its own gating domain
-# whose flops sit at the mean.
+# 150 um across, which put them 100 ps behind the mean. Each flop more than
+# 40 ps behind the mean moves to the nearest leaf of its own gating domain
+# whose flops sit within 10 ps of the mean, two flops a leaf at most. A leaf
+# more than 40 um away is not taken, because at global route such a wire
+# gave one leaf 118 ps and 355 ps of slew at the fast corner.
 set leaf_info [dict create]
 foreach pin $register_pins {
   set iterm [sta::sta_to_db_pin $pin]
@@ -114,7 +115,7 @@ foreach pin $register_pins {
   if {![dict exists $leaf_info $name]} {
     set driver [net_driver $net]
     dict set leaf_info $name [dict create net $net domain [[lindex [tree_path $net] end] getName] \
-      location [$driver getAvgXY] total 0.0 count 0]
+      location [$driver getAvgXY] total 0.0 count 0 added 0]
   }
   dict set leaf_info $name total [expr {[dict get $leaf_info $name total] + [get_property $pin arrival_max_rise]}]
   dict set leaf_info $name count [expr {[dict get $leaf_info $name count] + 1}]
@@ -122,7 +123,7 @@ foreach pin $register_pins {
 
 set moved 0
 foreach pin $register_pins {
-  if {[get_property $pin arrival_max_rise] <= $mean_arrival + 25} {
+  if {[get_property $pin arrival_max_rise] <= $mean_arrival + 40} {
     continue
   }
   set iterm [sta::sta_to_db_pin $pin]
@@ -131,15 +132,18 @@ foreach pin $register_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set nearest ""
   dict for {name info} $leaf_info {
-    if {$name eq $own || [dict get $info domain] ne $domain} {
+    if {$name eq $own || [dict get $info domain] ne $domain || [dict get $info added] >= 2} {
       continue
     }
     set leaf_mean [expr {[dict get $info total] / [dict get $info count]}]
-    if {abs($leaf_mean - $mean_arrival) > 15} {
+    if {abs($leaf_mean - $mean_arrival) > 10} {
       continue
     }
     lassign [dict get $info location] found x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance > 40 * $micron} {
+      continue
+    }
     if {$nearest eq "" || $distance < $nearest_distance} {
       set nearest $name
       set nearest_distance $distance
@@ -148,10 +152,55 @@ foreach pin $register_pins {
   if {$nearest ne ""} {
     $iterm disconnect
     $iterm connect [dict get $leaf_info $nearest net]
+    dict set leaf_info $nearest added [expr {[dict get $leaf_info $nearest added] + 1}]
     incr moved
   }
 }
 utl::info FLW 171 "Moved $moved late flops to leaves at the mean."
+
+# ----------------------------------------------------------------------------
+# Late branches
+# ----------------------------------------------------------------------------
+# One level-3 buffer of the register tree drives 15 leaves (87 fF), and its
+# leaves land 40 ps behind the mean. Every leaf more than 25 ps late gets its
+# input from a copy of its parent buffer, placed among those leaves.
+estimate_parasitics -placement
+set leaf_times [dict create]
+foreach pin $register_pins {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  dict lappend leaf_times [$net getName] [get_property $pin arrival_max_rise]
+}
+set late_leaves [dict create]
+dict for {name times} $leaf_times {
+  if {[llength $times] < 4 || [tcl::mathop::+ {*}$times] / [llength $times] < $mean_arrival + 25} {
+    continue
+  }
+  set leaf_buffer [[net_driver [$block findNet $name]] getInst]
+  if {![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+    continue
+  }
+  set parent [[net_driver [[$leaf_buffer findITerm A] getNet]] getInst]
+  dict lappend late_leaves [$parent getName] $leaf_buffer
+}
+set index 0
+dict for {parent_name leaf_buffers} $late_leaves {
+  set x 0
+  set y 0
+  foreach leaf_buffer $leaf_buffers {
+    lassign [$leaf_buffer getLocation] leaf_x leaf_y
+    set x [expr {$x + $leaf_x / [llength $leaf_buffers]}]
+    set y [expr {$y + $leaf_y / [llength $leaf_buffers]}]
+  }
+  set parent_input [[[$block findInst $parent_name] findITerm A] getNet]
+  set net [add_clock_buffer clkbuf_branch_$index $parent_input $x $y]
+  foreach leaf_buffer $leaf_buffers {
+    set input [$leaf_buffer findITerm A]
+    $input disconnect
+    $input connect $net
+  }
+  utl::info FLW 175 "[llength $leaf_buffers] late leaves of $parent_name moved to clkbuf_branch_$index."
+  incr index
+}
 
 # ----------------------------------------------------------------------------
 # Core reset synchronizer
@@ -181,9 +230,11 @@ foreach pin $sync_pins {
 # ----------------------------------------------------------------------------
 # Store clock pins
 # ----------------------------------------------------------------------------
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the free
-# register tree above the nearest leaf, so that no leaf also carries an SRAM
-# pin up to 71 um away.
+# Each SRAM gets a buffer of its own beside the nearest free leaf buffer
+# whose flops sit at the mean, fed from that leaf's net. The long wire to
+# the SRAM is then on the new buffer alone. Fed from the net above the leaf,
+# three SRAMs shared one level-3 net and were clocked 100 ps after the mean.
+set free_domain [dict get $leaf_info [$sync_leaf getName] domain]
 set index 0
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name root_name
@@ -194,7 +245,10 @@ foreach entry $::macro_clock_pins {
   lassign [$clock_pin getAvgXY] found pin_x pin_y
   set nearest ""
   dict for {name info} $leaf_info {
-    if {[dict get $info domain] ne [dict get $leaf_info [$sync_leaf getName] domain]} {
+    if {[dict get $info domain] ne $free_domain || [dict get $info added] > 0} {
+      continue
+    }
+    if {abs([dict get $info total] / [dict get $info count] - $mean_arrival) > 15} {
       continue
     }
     lassign [dict get $info location] found x y
@@ -202,12 +256,15 @@ foreach entry $::macro_clock_pins {
     if {$nearest eq "" || $distance < $nearest_distance} {
       set nearest $name
       set nearest_distance $distance
+      set nearest_x $x
+      set nearest_y $y
     }
   }
-  set tap [tap_for [dict get $leaf_info $nearest net] [expr {$mean_arrival - 45}]]
-  set net [add_clock_buffer clkbuf_store_$index $tap $pin_x $pin_y]
+  dict set leaf_info $nearest added 1
+  set net [add_clock_buffer clkbuf_store_$index [dict get $leaf_info $nearest net] $nearest_x $nearest_y]
   $clock_pin connect $net
-  utl::info FLW 163 "$inst_name clocked from [$tap getName] by clkbuf_store_$index."
+  utl::info FLW 163 "$inst_name clocked from $nearest by clkbuf_store_$index,\
+    [format %.1f [expr {$nearest_distance / double($micron)}]] um away."
   incr index
 }
 
@@ -216,7 +273,8 @@ foreach entry $::macro_clock_pins {
 # ----------------------------------------------------------------------------
 # The lanes are clocked from a trunk of their own that runs from the clock
 # pin down the store channel to a hub above the lanes, and from there along
-# the lanes' top edge to each clock pin, a buffer every 60 um.
+# the lanes' top edge to each clock pin. A BUFx24 every 120 um of M5 gives
+# about 50 ps a stage, against 40 ps for every 60 um.
 set core       [$block getCoreArea]
 set channel_x  [expr {([$core xMin] + [$core xMax]) / 2}]
 set port_box   [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
@@ -230,17 +288,14 @@ foreach entry $::macro_clock_pins {
 }
 set lane_top [[[$block findInst [lindex $lanes 0]] getBBox] yMax]
 set hub_y    [expr {$lane_top + 6 * $micron}]
+set stage_length [expr {120 * $micron}]
 
 set net $port_net
 set y [expr {[$port_box yMin] - 5 * $micron}]
-set stage 0
-while {1} {
-  set net [add_clock_buffer clkbuf_lane_trunk_$stage $net $channel_x $y]
-  incr stage
-  if {$y <= $hub_y} {
-    break
-  }
-  set y [expr {max($hub_y, $y - $stage_length)}]
+set stages [expr {int(ceil(double($y - $hub_y) / $stage_length))}]
+set step [expr {($y - $hub_y) / $stages}]
+for {set stage 0} {$stage <= $stages} {incr stage} {
+  set net [add_clock_buffer clkbuf_lane_trunk_$stage $net $channel_x [expr {$y - $stage * $step}]]
 }
 set hub_net $net
 
@@ -251,15 +306,10 @@ foreach lane $lanes {
   set net $hub_net
   set x $channel_x
   set y [expr {$lane_top + 4 * $micron}]
-  set stage 0
-  while {1} {
-    set step [expr {min($stage_length, abs($pin_x - $x))}]
-    set x [expr {$x + ($pin_x > $x ? $step : -$step)}]
-    set net [add_clock_buffer clkbuf_${lane}_$stage $net $x $y]
-    incr stage
-    if {$x == $pin_x} {
-      break
-    }
+  set stages [expr {max(1, int(ceil(abs($pin_x - $x) / double($stage_length))))}]
+  set step [expr {($pin_x - $x) / $stages}]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set net [add_clock_buffer clkbuf_${lane}_$stage $net [expr {$x + ($stage + 1) * $step}] $y]
   }
   $clock_pin connect $net
   lappend lane_pins "$lane/core_clk"
@@ -284,9 +334,8 @@ proc view_insertion {liberty} {
 }
 set insertion [view_insertion $::env(RXE_LANE_SLOW_LIB)]
 
-proc lane_arrivals {} {
-  global lane_pins
-  lmap pin $lane_pins {arrival $pin}
+proc lane_arrivals {pins} {
+  lmap pin $pins {arrival $pin}
 }
 
 proc insert_stage {name net} {
@@ -309,8 +358,8 @@ proc insert_before {name iterm} {
 
 estimate_parasitics -placement
 set mean_arrival [mean_arrival_of $register_pins]
-set lane_latest [tcl::mathfunc::max {*}[lane_arrivals]]
-utl::info FLW 172 "Lane pins at [join [lmap value [lane_arrivals] {format %.1f $value}] {, }] ps, lane insertion [format %.1f $insertion] ps, top flops at [format %.1f $mean_arrival] ps."
+set lane_latest [tcl::mathfunc::max {*}[lane_arrivals $lane_pins]]
+utl::info FLW 172 "Lane pins at [join [lmap value [lane_arrivals $lane_pins] {format %.1f $value}] {, }] ps, lane insertion [format %.1f $insertion] ps, top flops at [format %.1f $mean_arrival] ps."
 
 # Top tree behind delay stages when the lanes are late
 if {$mean_arrival < $lane_latest + $insertion - 12} {
@@ -332,7 +381,7 @@ if {$mean_arrival < $lane_latest + $insertion - 12} {
   while {$stage < 16} {
     estimate_parasitics -placement
     set mean_arrival [mean_arrival_of $register_pins]
-    set lane_latest [tcl::mathfunc::max {*}[lane_arrivals]]
+    set lane_latest [tcl::mathfunc::max {*}[lane_arrivals $lane_pins]]
     if {$mean_arrival >= $lane_latest + $insertion - 12} {
       break
     }
@@ -346,7 +395,7 @@ foreach lane $lanes pin $lane_pins {
   set stage 0
   while {$stage < 8} {
     estimate_parasitics -placement
-    set target [expr {max([tcl::mathfunc::max {*}[lane_arrivals]], $mean_arrival - $insertion)}]
+    set target [expr {max([tcl::mathfunc::max {*}[lane_arrivals $lane_pins]], $mean_arrival - $insertion)}]
     if {[arrival $pin] >= $target - 12} {
       break
     }
@@ -354,11 +403,22 @@ foreach lane $lanes pin $lane_pins {
     incr stage
   }
 }
+
+# Legalize and summarize
 global_connect
 detailed_placement
 estimate_parasitics -placement
 set mean_arrival [mean_arrival_of $register_pins]
-utl::info FLW 173 "Balanced: lane pins at [join [lmap value [lane_arrivals] {format %.1f $value}] {, }] ps, lane flops at [format %.1f [expr {[tcl::mathfunc::max {*}[lane_arrivals]] + $insertion}]] ps, top flops at [format %.1f $mean_arrival] ps."
+foreach corner {slow fast} property {arrival_max_rise arrival_min_rise} {
+  set times [lmap pin $register_pins {get_property $pin $property}]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set stores [lmap index {0 1 2 3} {get_property [get_pins clkbuf_store_$index/Y] $property}]
+  utl::info FLW 174 "$corner: top flops [format {%.1f to %.1f, mean %.1f} [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean] ps,\
+    [llength [lmap time $times {expr {abs($time - $mean) > 30 ? 1 : [continue]}}]] beyond 30 ps of the mean,\
+    store buffers at [join [lmap time $stores {format %.1f $time}] {, }] ps,\
+    lane pins at [join [lmap pin $lane_pins {format %.1f [get_property [get_pins $pin] $property]}] {, }] ps."
+}
+utl::info FLW 173 "Balanced: lane pins at [join [lmap value [lane_arrivals $lane_pins] {format %.1f $value}] {, }] ps, lane flops at [format %.1f [expr {[tcl::mathfunc::max {*}[lane_arrivals $lane_pins]] + $insertion}]] ps, top flops at [format %.1f $mean_arrival] ps."
 
 # ----------------------------------------------------------------------------
 # Constraints after the tree

@@ -3,8 +3,8 @@
 # ============================================================================
 
 # The platform estimates clock wires at 51 ohm/um, while the tree is routed
-# on M5 and above (19 ohm/um). The lower figure gives a shorter tree and
-# arrivals that hold at global route.
+# on M4 to M7 (12 to 20 ohm/um). With the M5 figure the tree came out 75 ps
+# shorter.
 set_wire_rc -clock -layer M5
 
 # ----------------------------------------------------------------------------

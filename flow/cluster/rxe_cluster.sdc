@@ -140,12 +140,14 @@ if {$cluster_mode eq "flow"} {
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
-set_input_delay {*}$core_reference 0 [get_ports core_rst_n]
-set_input_delay {*}$apb_reference  0 [get_ports apb_rst_n]
-
 # Both reset pins are asynchronous. Their paths to the synchronizers, and in
 # test mode to every register and lane, are bounded by one core period
 # instead of being timed against a clock edge, and are not checked for hold.
+# Their input delays name no reference pin, because -ignore_clock_latency
+# does not remove a reference pin's arrival, and the bound would then start
+# at the tree's mean latency.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock apb_clk  0 [get_ports apb_rst_n]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 
