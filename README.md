@@ -19,8 +19,9 @@ signal pin on the north edge.
 
 The design is not signed off. Both levels are at full size, pass the
 testbench, and are placed with setup met at the slow corner; the lane and
-the top have a first clock tree, and neither is routed yet. The RTL is not
-frozen. Figures are from the commit that carries this README and the runs
+the top have a clock tree, the lane is globally routed without overflow,
+and neither level has a detailed route, a GDS or a full sign-off run yet.
+The RTL is not frozen. Figures are from the commit that carries this README and the runs
 named, whose records are in `runs/`.
 
 | target | specification | measured | source |
@@ -32,6 +33,8 @@ named, whose records are in `runs/`.
 | lane cells, placed | about 24,000 planned | 36,252 | run `lane_cts_3` |
 | top setup, slow, placed and repaired | WNS 0 | +10.0 ps | run `cluster_cts_6` |
 | top hold, fast, placed | WNS 0 | +0.4 ps | run `cluster_cts_6` |
+| top setup / hold after clock tree and repair | WNS 0 | -19.1 ps / +18.9 ps | run `cluster_cts_8` |
+| kit update wire cost (1.12x M1-M7 capacitance) | within 30 ps flow margin | 55.7 ps on the lane | run `lane_trial_extraction_1` |
 | top global-route overflow | 0 | 0 | run `cluster_place_5` |
 | top utilization, start | 52% | 52.4% | run `cluster_cts_6` |
 | top SLVT share | at most 32% | 0% | run `cluster_place_5` |
