@@ -65,11 +65,37 @@ repair the worst path into that enable started at lane 3, whose clock pin
 lies 290 ps down its trunk. The gate itself is clocked about 150 ps ahead
 of the flops it feeds (222 against 369 ps in tree C of run 7).
 
-3. Open points
+3. Global route, without repair
+================================
+
+A session of its own routed this database globally (no overflow, 905,943 um
+of wire) and read the timing on routing parasitics, without repair. The
+table below compares it with the same reading of run 7.
+
+.. table:: Runs 7 and 8 on global route parasitics, before repair
+
+   ============================== ================ ================
+   figure                         run 7            run 8
+   ============================== ================ ================
+   top flops, slow (ps)           467.1 to 877.2   467.2 to 701.0
+   top flops mean, slow (ps)      624.9            617.0
+   beyond 30 ps of the mean, slow 994              602
+   beyond 30 ps of the mean, fast 617              423
+   lane pins, slow (ps)           296.5 to 341.9   300.4 to 334.7
+   setup WNS, slow                -369.9 ps        -332.1 ps
+   hold WNS, fast                 -172.3 ps        -31.6 ps
+   ============================== ================ ================
+
+The long leaf wire of run 7 is gone, but on routing parasitics the tree
+still spreads by 234 ps at the slow corner, against 211 ps with the
+placement estimate, and 602 flops lie beyond 30 ps of the mean.
+
+4. Open points
 ==============
 
-* A session that routed this database globally, to read the arrivals on
-  routing parasitics, was still running when this record was written.
+* The balance must be read on routing parasitics. The placement estimate
+  with the M5 wire model was 28 ps early on the mean and gave 145 flops
+  beyond 30 ps, against 602 after global routing.
 * Global route with repair, detailed routing and the early sign-off check
   were not run on this tree. The open points of run 7 (port skew, the pin
   access failure on ``u_lane0/beat_context[0]``, routed lane views) stand.
