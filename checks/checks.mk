@@ -11,7 +11,7 @@ CHECKS_FAULTS  = $(CHECKS_WORK)/faults
 CHECKS_LANE_RESULTS    = $(CHECKS_ROOT)/build/rxe_lane/results/asap7/rxe_lane/base
 CHECKS_CLUSTER_RESULTS = $(CHECKS_ROOT)/build/rxe_cluster/results/asap7/rxe_cluster/base
 
-.PHONY: check-xstate check-scan-shift check-targets check-flat-timing check-faults
+.PHONY: check-xstate check-scan-shift check-targets check-flat-timing check-assertions check-faults
 
 # ============================================================================
 # Checks
@@ -19,6 +19,9 @@ CHECKS_CLUSTER_RESULTS = $(CHECKS_ROOT)/build/rxe_cluster/results/asap7/rxe_clus
 
 check-xstate:
 	python3 $(CHECKS_DIR)/check_xstate.py --work $(CHECKS_WORK)/xstate
+
+check-assertions:
+	python3 $(CHECKS_DIR)/check_assertions.py --work $(CHECKS_WORK)/assertions
 
 check-scan-shift:
 	python3 $(CHECKS_DIR)/check_scan_shift.py --work $(CHECKS_WORK)/scan
@@ -89,3 +92,9 @@ check-faults:
 	  --lane-odb $(CHECKS_FAULTS)/rxe_lane_swapped_scan.odb,scan_swapped_inputs,chain 3 starts at scan_in\[7\])
 	$(call check_fails,$(MAKE) --no-print-directory check-flat-timing FLAT_WORK=$(CHECKS_FAULTS)/flat \
 	  FLAT_LANE_SPEF=$(CHECKS_FAULTS)/missing.spef,flat_missing_spef,FLAT ERROR FLAT_LANE_SPEF)
+	mkdir -p $(CHECKS_FAULTS)/drained_early
+	sed 's/&& table_empty$$/\&\& 1'"'"'b1/' $(CHECKS_ROOT)/rtl/cluster/rxe_dispatcher.sv \
+	  > $(CHECKS_FAULTS)/drained_early/rxe_dispatcher.sv
+	! cmp -s $(CHECKS_ROOT)/rtl/cluster/rxe_dispatcher.sv $(CHECKS_FAULTS)/drained_early/rxe_dispatcher.sv
+	$(call check_fails,python3 $(CHECKS_DIR)/check_assertions.py --work $(CHECKS_FAULTS)/assertions \
+	  --replace $(CHECKS_FAULTS)/drained_early/rxe_dispatcher.sv,assertions_drained_early,ASSERT FAIL table_load)

@@ -65,6 +65,27 @@ foreach inst $::lane_sram_clocks {
 }
 
 # ============================================================================
+# Clock cell spread and padding
+# ============================================================================
+
+source $::env(LANE_DIR)/spread_clock_cells.tcl
+::spread_clock_cells {^(ICGx|BUFx12)} 2.16 1.08
+
+# One site right of every cell keeps abutting pins out of each other's M2
+# line-end keep-out, and clock cells get two more a side.
+set_placement_padding -global -left 0 -right 1
+set clock_masters {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^(ICGx|BUFx12)} [$master getName]]} {
+      lappend clock_masters [$master getName]
+    }
+  }
+}
+set_placement_padding -masters $clock_masters -left 2 -right 2
+detailed_placement
+
+# ============================================================================
 # Port budgets against the built tree
 # ============================================================================
 

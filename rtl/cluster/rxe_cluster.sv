@@ -497,4 +497,12 @@ module rxe_cluster (
   // ==========================================================================
   assign scan_out[52:48] = '0;
 
+  // ==========================================================================
+  // Protocol checks
+  // ==========================================================================
+  // The store reads the lane requests a cycle late for its idle term, which
+  // holds only while no lane can raise one with the cluster drained
+  assert property (@(posedge core_clk) disable iff (!core_rst_n_sync)
+    status_drained |-> save_valid == '0 && restore_request_valid == '0);
+
 endmodule

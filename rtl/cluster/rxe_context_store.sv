@@ -429,8 +429,21 @@ module rxe_context_store (
   // ==========================================================================
   // Idle
   // ==========================================================================
-  assign store_idle = save_valid == '0
-                   && restore_request_valid == '0
+  // The lane requests are taken a cycle late, off the long wires from the
+  // lanes. A request can only rise for a resident flow, whose slot keeps the
+  // dispatcher's table from reading empty until the save is written.
+  logic [3:0] restore_request_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n_sync) begin
+      restore_request_q <= '0;
+    end else begin
+      restore_request_q <= restore_request_valid;
+    end
+  end
+
+  assign store_idle = save_valid_q == '0
+                   && restore_request_q == '0
                    && !clear_store_valid
                    && !table_busy
                    && store_quiet;
