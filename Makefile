@@ -153,6 +153,36 @@ include checks/checks.mk
 include flow/rxe_lane/trial.mk
 
 # ============================================================================
+# Full build and sign-off, outside CI
+# ============================================================================
+
+# Every level from RTL to GDS, then the sign-off command at both levels and
+# the checks it does not make. The lane's views are written from its routed
+# layout before the top is built on them.
+SIGNOFF_WORK ?= $(CURDIR)/build/signoff
+
+.PHONY: signoff signoff-build signoff-run signoff-checks
+signoff: signoff-build signoff-run signoff-checks
+
+signoff-build:
+	$(MAKE) --no-print-directory lane-synth lane-floorplan lane-place lane-legalize
+	$(MAKE) --no-print-directory lane-cts lane-grt lane-route lane-finish
+	$(MAKE) --no-print-directory lane-abstract
+	$(MAKE) --no-print-directory cluster-synth cluster-floorplan cluster-place cluster-cts
+	$(MAKE) --no-print-directory cluster-grt cluster-route cluster-finish
+
+signoff-run:
+	signoff run signoff/rxe_lane.toml --out $(SIGNOFF_WORK)/rxe_lane; \
+	  lane=$$?; \
+	  signoff run signoff/rxe_cluster.toml --out $(SIGNOFF_WORK)/rxe_cluster; \
+	  cluster=$$?; \
+	  test $$lane -eq 0 && test $$cluster -eq 0
+
+signoff-checks:
+	$(MAKE) --no-print-directory -k check-xstate check-scan-shift check-assertions check-targets \
+	  check-flat-timing
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 

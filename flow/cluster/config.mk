@@ -16,6 +16,7 @@ export CLUSTER_DIR
 # The lane views come from the lane's own flow, one Liberty file per corner.
 RXE_LANE_VIEWS    ?= $(PROJECT_DIR)/build/rxe_lane/abstract
 RXE_LANE_LEF      ?= $(RXE_LANE_VIEWS)/rxe_lane.lef
+RXE_LANE_GDS      ?= $(PROJECT_DIR)/build/rxe_lane/results/asap7/rxe_lane/base/6_final.gds
 export RXE_LANE_SLOW_LIB ?= $(RXE_LANE_VIEWS)/rxe_lane_slow.lib
 export RXE_LANE_FAST_LIB ?= $(RXE_LANE_VIEWS)/rxe_lane_fast.lib
 
@@ -24,6 +25,7 @@ STORE_LEFS   = $(foreach macro,$(STORE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 STORE_LIBS   = $(foreach macro,$(STORE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 export ADDITIONAL_LEFS = $(STORE_LEFS) $(RXE_LANE_LEF)
+export ADDITIONAL_GDS  = $(RXE_LANE_GDS)
 export ADDITIONAL_LIBS = $(STORE_LIBS) $(RXE_LANE_SLOW_LIB)
 
 # ----------------------------------------------------------------------------

@@ -17,7 +17,7 @@ signal pin on the north edge.
 
 ## Status
 
-The design is not signed off, and the RTL is not frozen. Both levels are
+The design is not signed off. The RTL is frozen (see below). Both levels are
 at full size and pass the testbench. The lane's detailed route came down
 from 21,327 to 41 markers, all but one in a single spot where the clock
 gates of the context port and the roots of their trees are stacked, and
@@ -55,17 +55,19 @@ in `runs/`.
 Slack at the top rests on lane views from the lane's clock tree stage, and
 the SRAMs have typical views only, so every top figure is an estimate.
 
-The RTL is not frozen yet. Its last change registers the lanes' save
-requests beside the store's bank arbiters, which the top's global route
-called for (run `cluster_cts_9`: -232.6 ps on lane 3's save request into
-the 288-bit word select). The bench, both Murphi models, mutants and
-coverage pass on it, and the 1,500-byte and rated rates are unchanged;
-the 4-byte short-packet rate fell from 1,949 to 1,815 bytes per 1,000
-cycles, outside the rated condition. Placed again on this RTL (run
-`cluster_cts_10`), the top's total negative slack at global route fell
-from 92.8 ns to 4.1 ns. The worst path now runs from a lane's raw
-`save_valid` into the drained status bit, which can take the registered
-request too, so RTL freeze waits for that change.
+The RTL is frozen at commit 350d0d4. Any later change to `rtl/` needs a
+reason from a timing or layout report, a review finding or a failing test,
+and names it in its commit. The last two changes before the freeze came
+from the top's global route. The first registers the lanes' save requests
+beside the store's bank arbiters (run `cluster_cts_9`: -232.6 ps on lane
+3's save request into the 288-bit word select). The second gives the
+store's idle term the registered save and restore requests in place of
+the lanes' raw outputs (run `cluster_cts_10`: -229.7 ps into the drained
+status bit), with a cluster assertion that a drained cluster sees no lane
+request (`make check-assertions`). On the frozen RTL the bench, both
+Murphi models, mutants and coverage pass. The 1,500-byte and rated rates
+are unchanged, and the 4-byte short-packet rate fell from 1,949 to 1,815
+bytes per 1,000 cycles, outside the rated condition.
 
 ## Known weaknesses
 
