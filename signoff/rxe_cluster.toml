@@ -66,6 +66,57 @@ input_ns  = [0.0, 0.47]
 output_ns = [0.0, 0.47]
 
 # ============================================================================
+# Clock-domain crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+modes  = ["func"]
+reason = "core reset pin, asserted asynchronously and released through two core_clk stages"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_rst_n"]
+to     = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2"]
+modes  = ["func"]
+reason = "APB reset pin, asserted asynchronously and released through two apb_clk stages"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_apb_reset_sync.stage2"]
+modes  = ["func"]
+reason = "the APB half's released reset, which the core half takes through its own two-stage synchronizer before it releases the bridge"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge_core.core_busy", "u_apb_bridge_core.core_in_reset", "u_apb_slave.u_bridge_apb.bridge_request"]
+reason = "level signals of the four-phase register bridge, each through two stages in the receiving domain"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_apb_bridge_core.bridge_acknowledge"]
+gated_by = ["u_apb_slave.u_bridge_apb.u_core_reset_sync.sync_out"]
+reason   = "four-phase acknowledge; its synchronizer is held in reset until the core half is seen out of reset, so that an acknowledge from before a core reset is never taken"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge_core.bridge_read_data", "u_apb_bridge_core.bridge_error"]
+reason = "read data and error are held by the core half from before it raises the acknowledge until the request falls, and the APB half takes them only once the synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_slave.u_bridge_apb.bridge_address", "u_apb_slave.u_bridge_apb.bridge_write", "u_apb_slave.u_bridge_apb.bridge_write_data"]
+reason = "address, direction and write data are held by the APB half while its request is high, and the core half takes them only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_lane*.save_data"]
+to     = ["u_context_store.g_bank[*].u_bank.access_data"]
+reason = "bits 255 to 192 of the save word are tied low inside the lane (the active vector has 192 positions), so the lane's view gives them no clock arc"
+
+# ============================================================================
 # Scan
 # ============================================================================
 

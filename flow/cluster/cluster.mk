@@ -73,7 +73,7 @@ cluster-lane-views:
 # Restart from the stage before
 # ----------------------------------------------------------------------------
 .PHONY: cluster-redo-floorplan cluster-redo-place cluster-redo-cts cluster-redo-grt cluster-redo-route \
-        cluster-redo-finish
+        cluster-redo-finish cluster-redo-final cluster-redo-gds
 
 cluster-redo-floorplan:
 	$(CLUSTER_ORFS) clean_floorplan
@@ -95,6 +95,13 @@ cluster-redo-route:
 
 cluster-redo-finish:
 	$(CLUSTER_ORFS) do-finish do-gds
+
+# The final report alone, and the GDS once the lane's GDS exists
+cluster-redo-final:
+	$(CLUSTER_ORFS) do-finish
+
+cluster-redo-gds:
+	$(CLUSTER_ORFS) do-gds
 
 # Global route and repair without the stock step's pin access
 .PHONY: cluster-global-route

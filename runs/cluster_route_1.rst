@@ -1,0 +1,61 @@
+==================================================
+Cluster run 11: frozen RTL, repair at global route
+==================================================
+
+Run 11 built the top from synthesis on the frozen RTL, in which the
+store's idle term takes the registered lane requests. Flow settings and
+tree scripts were those of run 10, on the lane views of the lane's clock
+tree stage (``make cluster-lane-views``). Global route ran with the stock
+repair this time, since the total negative slack it starts from is now
+small (``make cluster-redo-grt``, 6 threads). Detailed route ran on 7
+threads beside the lane's.
+
+1. Clock tree and global route
+==============================
+
+.. table:: Run 11 against run 10, slow corner
+
+   ==================================== ================ ================
+   figure                               run 10           run 11
+   ==================================== ================ ================
+   tree, setup before repair            -357.4 ps        -218.6 ps
+   tree, TNS before repair              -2,742.7 ps      -2,954.3 ps
+   tree, setup after repair             -4.0 ps          -11.9 ps
+   tree, hold after repair              +19.3 ps         +17.1 ps
+   hold buffers at the tree             3,229            1,809
+   global route, wire                   904,889 um       906,916 um
+   global route, overflow               0                0
+   global route, setup before repair    -229.7 ps        -208.8 ps
+   global route, setup after repair     (not run)        +0.4 ps
+   global route, hold after repair      (not run)        +20.0 ps
+   ==================================== ================ ================
+
+The repair at global route took the setup slack from -208.8 ps (220
+endpoints, worst on the 256x32 macro's ``wd_in[31]``) to +0.4 ps in its
+own count, with 21 buffers inserted and 149 cells resized, and then hold
+from -25.9 ps (677 endpoints) to +20.0 ps with 6 hold buffers. The
+report after the stage, which loads one corner a session, reads setup at
+-65.5 ps on 17 endpoints, all from a lane's ``restore_request_flow`` into
+the enable of a store bank's data clock gate::
+
+   u_lane0 -> u_context_store   -65.5   17
+   u_lane0/restore_request_flow[0] -> u_context_store.g_bank[1].u_bank.u_data_gate.u_icg/ENA
+
+Every other group meets setup, and hold is at +19.4 ps or better.
+
+The tree again balanced the lanes against the top's flops by delay stages
+(lane flops at 602.6 ps, top flops at 579.8 ps on average), but at the
+slow corner 650 top flops lie more than 30 ps from the mean on placement
+parasitics (455.2 to 622.7 ps), against 2 at the fast corner.
+
+2. Cause of the remaining miss
+==============================
+
+The data clock gate of a bank loads the 288-bit access register only for
+an access that carries a word. Its enable follows the arbiter's choice
+between saves and restores, and the restore request reaches the arbiter
+straight from the lane pin, so the gate's enable ends a path that starts
+in the lane and crosses the channel to the store. The enable can be made
+independent of the restore request (any registered save or table word
+request), which removes the lane from the path. That is an RTL change
+after the freeze, and this report is its reason.

@@ -116,8 +116,13 @@ Other targets: `make lane` and the lane stages (`lane-synth`,
 on), `make check-floorplan`, `make model` (the Murphi models of the
 flow-ownership protocol, outside CI), and the project's own checks of what
 `signoff` does not measure: `make check-xstate`, `check-scan-shift`,
+`check-assertions` (the cluster bench with the RTL's assertions enabled),
 `check-targets`, `check-flat-timing` and `check-faults`, which shows each of
-them failing on a bad input from `tests/cases/checks/`. `make
+them failing on a bad input from `tests/cases/checks/` or made at run
+time. `make signoff` rebuilds both levels from a clean checkout to GDS,
+writes the lane's views from its routed layout, and runs the sign-off
+command at both levels and the own checks. It runs outside CI and takes
+most of a working day on 15 threads. `make
 lane-trial-update` applies the kit update's cell bans, wire capacitance and
 repair (`eco/kit_update/`) to a copy of the lane's latest database, and
 `make cluster-bumps` writes the modeled supply bumps that the top's IR drop
