@@ -59,3 +59,34 @@ in the lane and crosses the channel to the store. The enable can be made
 independent of the restore request (any registered save or table word
 request), which removes the lane from the path. That is an RTL change
 after the freeze, and this report is its reason.
+
+3. Detailed route
+=================
+
+Detailed route ran on 7 threads beside the lane's and ended clean after
+six passes in 2 h 21 min, with a peak of 19.9 GB.
+
+.. table:: Detailed route passes of cluster run 11
+
+   ====== ============ =============
+   pass   violations   elapsed (min)
+   ====== ============ =============
+   0      18,084       42
+   1      4,146        58
+   2      3,586        28
+   3      137          11
+   4      5            2
+   5      0            0.2
+   ====== ============ =============
+
+The final report of the flow, which loads both corners in one session and
+the lane views of the lane's clock tree stage, reads setup at -143.0 ps
+(TNS -9.6 ns) on the routed parasitics. The sign-off figures on the
+routed lane's views are in the sign-off run, not here.
+
+.. image:: cluster_route_1.png
+   :width: 600
+
+The picture is the routed top from the flow's final report: the four
+lanes along the south edge, the store's macros in the centre of the band
+above them, and the signal pins on the north edge.

@@ -40,3 +40,52 @@ again on the input ports before the port delay cells of
 ``before_detail_route.tcl``. The padding lengthened the global route by
 6.5%, within the layers' capacity (M3 at 55.9% of its resource, the
 highest).
+
+2. Detailed route
+=================
+
+Detailed route ran on 8 threads (``make lane-route``) beside the top's.
+The padding did not lower the first pass's count, but the run reached
+ten markers after pass 5, against 41 in run 10.
+
+.. table:: Detailed route passes of lane run 12
+
+   ====== ============ ============= =============
+   pass   violations   elapsed (min) run 10
+   ====== ============ ============= =============
+   0      24,697       45            21,327
+   1      4,515        80            4,206
+   2      3,612        61            3,467
+   3      169          42            265
+   4      27           12            49
+   5      10           16            41
+   6      10           5             --
+   ====== ============ ============= =============
+
+After pass 5 nine of the ten markers still lie in run 10's spot, at x =
+63.6 to 63.8 um and y = 113.9 to 114.6 um, on M2 to M4 (spacing, shorts
+and line-end keep-outs between the nets ``net9109``, ``net7670``,
+``net7890`` and ``net7015`` and the clock nets of the tail mask and the
+fourth staging register). The tenth is a spacing marker on M4 at the tail
+engine's reach SRAM pin ``seed_read[0]`` (77.8, 121.2 um), also as in
+run 10. The spread did its part for the clock cells, but three tree
+roots still sit within 1 um of each other there
+(``clkbuf_0`` of ``g_mask[0].mask_clock``, ``g_staging[3].stage_clock``
+and ``g_staging[1].stage_clock``), and the spot also holds two buffers
+of high-fanout select nets and six hold buffers. The slot grid keeps
+clock cells 1.08 um apart in y only, so roots in neighbouring rows of
+slots still meet.
+
+The router's stubborn-tile passes ran on with the same count, the
+seventh at a fifth of its tiles after 9 minutes. The run had not ended
+when this record was written, so it has no routed database, GDS, routed
+views or sign-off run.
+
+3. Next
+=======
+
+* Cap the detailed route at a fixed pass (``DETAILED_ROUTE_END_ITERATION``)
+  once the count is in the tens, and clear the rest by routing the
+  nets at the markers again (``eco/reroute/reroute_nets.tcl``).
+* Give the slot grid 2.16 um in y as well, and keep hold and select
+  buffers out of a clock root's slot.

@@ -140,3 +140,16 @@ cluster-picture:
 .PHONY: cluster-clean
 cluster-clean:
 	rm -rf $(CLUSTER_WORK)/results $(CLUSTER_WORK)/logs $(CLUSTER_WORK)/reports $(CLUSTER_WORK)/objects
+
+# ----------------------------------------------------------------------------
+# Reroute of the nets at sign-off routing markers
+# ----------------------------------------------------------------------------
+# Give the nets as ECO_NETS. The routed database is kept as
+# 5_route.pre_reroute.odb and rewritten in place, and the final stages then
+# run again from it.
+.PHONY: cluster-eco-reroute
+cluster-eco-reroute:
+	test -n "$(ECO_NETS)"
+	cp $(CLUSTER_RESULTS)/5_route.odb $(CLUSTER_RESULTS)/5_route.pre_reroute.odb
+	$(CLUSTER_ORFS) run RUN_SCRIPT=$(CLUSTER_ROOT)/eco/reroute/reroute_nets.tcl \
+	  RUN_LOG_NAME_STEM=5_4_reroute ECO_STAGE=5_route ECO_NETS="$(ECO_NETS)"
