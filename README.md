@@ -17,27 +17,28 @@ signal pin on the north edge.
 
 ## Status
 
-The design is not signed off. The RTL is frozen (see below). Both levels are
-at full size and pass the testbench. The lane's detailed route came down
-from 21,327 to 41 markers, all but one in a single spot where the clock
-gates of the context port and the roots of their trees are stacked, and
-had not finished. The top has a clock tree and a global route without
-overflow on the latest RTL, with the setup misses listed below, and an
-earlier build of it ran one detailed-route pass. Neither level has a GDS or a full sign-off run yet. Figures are from
-the commit that carries this README and the runs named, whose records are
-in `runs/`.
+The design is not signed off. The RTL is frozen (see below). Both levels
+are at full size and pass the testbench. The top is routed clean in the
+router's own count (run `cluster_route_1`), and its sign-off routing check
+finds three markers in one spot on M4. The lane's detailed route came down
+to 10 markers after five passes (run `lane_route_4`), nine of them in the
+same spot as the run before, and has no routed database yet, so neither
+level has a GDS, and the top's sign-off run rests on lane views from the
+lane's clock tree stage. Figures are from the commit that carries this
+README and the runs named, whose records are in `runs/`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| lane setup, slow, global route | 1176 ps period, WNS 0 | -2.5 ps | run `lane_route_1` (repeated exactly by run 10) |
-| lane hold, fast, global route | WNS 0 | +0.46 ps after the port delay cells | run `lane_route_1` |
-| lane detailed route | no marker | 41 after pass 5, unfinished | run `lane_route_3` |
+| lane setup, slow, global route | 1176 ps period, WNS 0 | +9.9 ps | run `lane_route_4` |
+| lane hold, fast, global route | WNS 0 | -31.0 ps before the port delay cells of detailed route | run `lane_route_4` |
+| lane detailed route | no marker | 10 after pass 5, unfinished | run `lane_route_4` |
 | lane utilization, start | 54% | 55.8% | run `lane_cts_3` |
-| lane SLVT share after global route | at most 32% | 8.3% | `make check-targets`, run `lane_route_1` |
+| lane SLVT share after global route | at most 32% | 8.6% | run `lane_route_4` (stage report) |
 | lane cells, placed | about 24,000 planned | 36,252 | run `lane_cts_3` |
-| top setup / hold after clock tree and repair | WNS 0 | -4.0 ps / +19.3 ps | run `cluster_cts_10` |
-| top setup at global route, no repair | WNS 0 | -229.7 ps (TNS -4.1 ns, was -92.8 ns) | run `cluster_cts_10` |
-| top global-route overflow | 0 | 0 | run `cluster_cts_10` |
+| top setup / hold after clock tree and repair | WNS 0 | -11.9 ps / +17.1 ps | run `cluster_route_1` |
+| top setup / hold at global route after repair | WNS 0 | -65.5 ps (17 endpoints) / +19.4 ps | run `cluster_route_1` |
+| top global-route overflow | 0 | 0 | run `cluster_route_1` |
+| top detailed route | no marker | 0 in the router's count; 3 in sign-off's routing check | run `cluster_route_1` |
 | top utilization, start | 52% | 52.9% | run `cluster_cts_9` |
 | top SLVT share | at most 32% | 0% | run `cluster_cts_9` |
 | top aspect ratio | about 1.5:1 | 1.50 | run `cluster_place_5` |
@@ -88,6 +89,14 @@ These were found by tests, probes or reading, and are not yet fixed.
   access runs while the cluster is drained.
 - The 288-bit save word still crosses from the lane pins to the store's
   access register in one cycle; only its select left the pins.
+- A store bank's data clock gate takes its enable from the arbiter's
+  choice, which follows a lane's raw restore request, so its gating check
+  starts in the lane (-65.5 ps at the top's global route, run
+  `cluster_route_1`). The enable can be made independent of restores.
+- The lane's last detailed-route markers sit where three clock-tree roots
+  of the tail masks and staging registers meet high-fanout select buffers
+  and hold buffers (x = 63.6 um, y = 114 um); run `lane_route_4` has ten
+  left there and at the reach SRAM's pin.
 - The dispatcher's placement loop has little margin in the unit-level
   timing (+0.3 ps); the placed top met setup after repair.
 
