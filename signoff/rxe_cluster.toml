@@ -66,6 +66,23 @@ input_ns  = [0.0, 0.47]
 output_ns = [0.0, 0.47]
 
 # ============================================================================
+# Netlist structure
+# ============================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["match_data[45]", "match_data[46]", "match_data[47]", "match_data[48]", "match_data[49]",
+          "match_data[50]", "match_data[51]", "match_data[52]", "match_data[53]", "match_data[54]",
+          "match_data[55]", "match_data[56]", "match_data[57]", "match_data[58]", "match_data[59]",
+          "match_data[60]", "match_data[61]", "match_data[62]", "match_data[63]"]
+reason = "bits 63 to 45 of the match record are defined as zero in the interface sheet's record format"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words at word-aligned byte addresses, so the two low address bits are ignored by definition"
+
+# ============================================================================
 # Clock-domain crossings
 # ============================================================================
 
