@@ -76,16 +76,35 @@ of high-fanout select nets and six hold buffers. The slot grid keeps
 clock cells 1.08 um apart in y only, so roots in neighbouring rows of
 slots still meet.
 
-The router's stubborn-tile passes ran on with the same count, the
-seventh at a fifth of its tiles after 9 minutes. The run had not ended
-when this record was written, so it has no routed database, GDS, routed
-views or sign-off run.
+The first stubborn-tile pass (pass 7) cleared the spot in 26 minutes and
+left one marker, a spacing marker on M4 between the reach SRAM
+(``u_tail_engine.u_reach.u_sram``) and the wire of its pin
+``seed_read[0]`` at (77.8, 121.2) um, the same one that run 10 had. The
+passes after it took 2 to 60 seconds each and did not remove it. At pass 43,
+after 4 h 59 min, the kernel's out-of-memory handler killed the router
+(19.3 GB peak), while a trial reroute of the top (15.6 GB) and the top's
+sign-off run shared the machine's 47 GB. No routed database was written,
+so this run has no GDS, routed views or sign-off run. The router stops
+after 64 passes by default, so about 20 short passes were left.
+
+.. table:: Stubborn-tile passes of lane run 12
+
+   ============ ============ =====================================
+   passes       violations   note
+   ============ ============ =====================================
+   7            1            the spot cleared, the SRAM pin left
+   8 to 42      1            2 to 60 s a pass
+   43           --           killed, out of memory
+   ============ ============ =====================================
 
 3. Next
 =======
 
-* Cap the detailed route at a fixed pass (``DETAILED_ROUTE_END_ITERATION``)
-  once the count is in the tens, and clear the rest by routing the
-  nets at the markers again (``eco/reroute/reroute_nets.tcl``).
+* Cap the detailed route at a fixed pass (``DETAILED_ROUTE_END_ITERATION``,
+  about 10), and clear the rest by routing the nets at the markers again
+  (``eco/reroute/reroute_nets.tcl``).
+* Run no other job above a few GB beside a detailed route of 19 GB.
+* Look at the reach SRAM's ``seed_read[0]`` pin against the tracks on M4,
+  the one marker left in runs 10 and 12.
 * Give the slot grid 2.16 um in y as well, and keep hold and select
   buffers out of a clock root's slot.

@@ -26,7 +26,7 @@ from global routing parasitics at global route.
    `lane_route_3.rst`_    detail route  -2.5      -2.5      +0.46     0          49    6,091.0   40,625   58.9%
    `lane_route_2.rst`_    global route  --        --        --        90         --    --        --       --
    `lane_update_1.rst`_   global route  -0.9      -1.7      -28.0     --         --    --        43,055   --
-   `lane_route_4.rst`_    detail route  +9.9      0.0       -31.0     0          10    6,115.8   40,820   59.1%
+   `lane_route_4.rst`_    detail route  +9.9      0.0       -31.0     0          1     6,115.8   40,820   59.1%
    ====================== ============= ========= ========= ========= ========== ===== ========= ======== ============
 
 The row ``lane_trial_1`` is the trial extraction of ``lane_route_1``'s

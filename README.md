@@ -21,9 +21,10 @@ The design is not signed off. The RTL is frozen (see below). Both levels
 are at full size and pass the testbench. The top is routed clean in the
 router's own count (run `cluster_route_1`), and its sign-off routing check
 finds three markers in one spot on M4. The lane's detailed route came down
-to 10 markers after five passes (run `lane_route_4`), nine of them in the
-same spot as the run before, and has no routed database yet, so neither
-level has a GDS, and the top's sign-off run rests on lane views from the
+to one marker, at a pin of the tail engine's reach SRAM (run
+`lane_route_4`), and was killed at its 43rd pass when the machine ran out
+of memory, before it wrote its database. Neither level has a GDS yet, and
+the top's sign-off run rests on lane views from the
 lane's clock tree stage. Figures are from the commit that carries this
 README and the runs named, whose records are in `runs/`.
 
@@ -31,7 +32,7 @@ README and the runs named, whose records are in `runs/`.
 |---|---|---|---|
 | lane setup, slow, global route | 1176 ps period, WNS 0 | +9.9 ps | run `lane_route_4` |
 | lane hold, fast, global route | WNS 0 | -31.0 ps before the port delay cells of detailed route | run `lane_route_4` |
-| lane detailed route | no marker | 10 after pass 5, unfinished | run `lane_route_4` |
+| lane detailed route | no marker | 1 from pass 7 to 42, killed out of memory at pass 43 | run `lane_route_4` |
 | lane utilization, start | 54% | 55.8% | run `lane_cts_3` |
 | lane SLVT share after global route | at most 32% | 8.6% | run `lane_route_4` (stage report) |
 | lane cells, placed | about 24,000 planned | 36,252 | run `lane_cts_3` |
@@ -93,10 +94,9 @@ These were found by tests, probes or reading, and are not yet fixed.
   choice, which follows a lane's raw restore request, so its gating check
   starts in the lane (-65.5 ps at the top's global route, run
   `cluster_route_1`). The enable can be made independent of restores.
-- The lane's last detailed-route markers sit where three clock-tree roots
-  of the tail masks and staging registers meet high-fanout select buffers
-  and hold buffers (x = 63.6 um, y = 114 um); run `lane_route_4` has ten
-  left there and at the reach SRAM's pin.
+- The lane's detailed route leaves one spacing marker on M4 at the reach
+  SRAM's `seed_read[0]` pin (77.8, 121.2 um) in runs 10 and 12, which no
+  later pass removes.
 - The dispatcher's placement loop has little margin in the unit-level
   timing (+0.3 ps); the placed top met setup after repair.
 
