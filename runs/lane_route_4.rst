@@ -104,7 +104,9 @@ after 64 passes by default, so about 20 short passes were left.
   about 10), and clear the rest by routing the nets at the markers again
   (``eco/reroute/reroute_nets.tcl``).
 * Run no other job above a few GB beside a detailed route of 19 GB.
-* Look at the reach SRAM's ``seed_read[0]`` pin against the tracks on M4,
-  the one marker left in runs 10 and 12.
+* Keep M4 wires off the reach SRAM's top-left corner. The marker left in
+  runs 10 and 12 sits exactly at that corner (the macro spans x = 77.828
+  to 111.078 um and y = 74.352 to 121.152 um), between the macro's M4
+  obstruction and a wire just above its top edge.
 * Give the slot grid 2.16 um in y as well, and keep hold and select
   buffers out of a clock root's slot.

@@ -95,3 +95,8 @@ export HOLD_SLACK_MARGIN = 10
 
 # Delay cells on input paths again, against global routing parasitics
 export PRE_DETAIL_ROUTE_TCL = $(LANE_DIR)/before_detail_route.tcl
+
+# Run 12 cleared all but one marker by pass 7, and passes 8 to 42 changed
+# nothing. The router stops at pass 12, and the nets at the markers left
+# are routed again by eco/reroute/reroute_nets.tcl.
+export DETAILED_ROUTE_END_ITERATION = 12
