@@ -6,11 +6,15 @@ set corner $::env(FLAT_CORNER)
 set mode   $::env(FLAT_MODE)
 set report $::env(FLAT_REPORT)
 
+set missing 0
 foreach name {FLAT_CLUSTER_NETLIST FLAT_CLUSTER_SPEF FLAT_LANE_NETLIST FLAT_LANE_SPEF} {
   if {![file readable $::env($name)]} {
     puts "FLAT ERROR $name: $::env($name) is missing"
-    exit 1
+    incr missing
   }
+}
+if {$missing} {
+  exit 1
 }
 if {![llength $::env(FLAT_LIBERTY)]} {
   puts "FLAT ERROR no Liberty files for the $corner corner"
