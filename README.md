@@ -52,7 +52,10 @@ README and the runs named, whose records are in `runs/`.
 | mutants, all / control | 85% / 70% | cluster 29 of 30, 18 of 20; lane 30 of 30, 19 of 20 | `signoff --only mutants` |
 | coverage, lines / branches | 90% / 90% | lane 99.4% / 99.5%, cluster 99.6% / 99.4% | `signoff --only coverage` |
 | flat timing across the hierarchy | WNS 0, both modes and corners | not yet run on routed levels | `make check-flat-timing` |
-| routing, DRC, LVS, IR drop, power, sign-off timing | limits of `signoff/` | not yet run | |
+| top sign-off setup / hold, all modes and corners | WNS 0 | -143.0 ps (226 endpoints, SS) / -26.7 ps (12 endpoints, FF), on the lane's tree-stage views | `signoff run`, top, run `cluster_route_1` |
+| top signal / clock slew | 320 ps / 60 ps at typical | 546 ps (485 pins, SS) / 131.3 ps (85 pins) | `signoff run`, top, run `cluster_route_1` |
+| top DRC, LVS, IR drop, power | limits of `signoff/` | not run: no top GDS while the lane has none | |
+| lane sign-off run | SIGNOFF PASS | not run: no routed lane database | |
 
 Slack at the top rests on lane views from the lane's clock tree stage, and
 the SRAMs have typical views only, so every top figure is an estimate.
