@@ -90,3 +90,43 @@ routed lane's views are in the sign-off run, not here.
 The picture is the routed top from the flow's final report: the four
 lanes along the south edge, the store's macros in the centre of the band
 above them, and the signal pins on the north edge.
+
+4. Sign-off run
+===============
+
+The full sign-off run on this layout (``build/signoff/rxe_cluster_run11``)
+took the lane views of run 10's tree stage, since the lane had no routed
+views, and the top had no GDS, which waits for the lane's. It passes
+lock, size, design, structure, bench, crossings, equivalence, coverage,
+mutants, placement, parasitics, corners, gate-level simulation, grid,
+macros, RTL, constrained, exceptions and sdc. It fails slack (setup
+-143.0 ps at the slow corner on 226 endpoints, TNS -9.55 ns; hold
+-26.7 ps at the fast corner on 12 endpoints), electrical (485 pins over
+the 320 ps slew limit at the slow corner, worst 546 ps), clocks (131.3 ps
+of clock slew at the typical corner against 60, at 85 of 4,051 pins) and
+routing (three markers on M4 between ``net11721`` and ``net11788`` at
+(253.0, 244.5) um), and cannot run drc, lvs, power and ir without the
+GDS.
+
+The worst setup path runs from the register that selects the table word
+(``table_request_lane_mask``) through a buffer tree of 110 and 40 loads
+into every bit of both banks' access registers::
+
+   place11849/Y (BUFx8)    110 loads   1.1938 ns
+   place11847/Y (BUFx3)     40 loads   1.3771 ns
+   _28323_/Y (OAI211xp5)   slew 390 ps 1.6113 ns
+   access_data[254]/D                  1.7538 ns, slack -143.0 ps
+
+Global route had put the same group at +0.5 ps, so the loss comes with
+the routed wires of this high-fanout select.
+
+5. Reroute trial
+================
+
+``make cluster-eco-reroute`` was tried on a copy of the routed database
+against the two nets of the routing markers. The stage freed the two
+nets, but the router then read guides for every net and ran its first
+pass over every tile: after 14 minutes of pin access and 18 minutes of
+routing it was at 30% of that pass with 88 markers, and it was stopped.
+As written, the stage costs a full detailed route of the top, so it is
+not yet the quick repair it is meant to be.
