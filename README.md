@@ -46,7 +46,7 @@ README and the runs named, whose records are in `runs/`.
 | channels between lanes | at most 12 um | 10.8 um | `make check-targets` |
 | kit update, whole (bans and 1.12x M1-M7 capacitance) | ECO sign-off at unchanged limits | -94.4 ps before repair, -0.9 ps after the ECO repair (lane, global route) | run `lane_trial_update_1` |
 | no unknown control output after reset | none | none (Icarus, four-state) | `make check-xstate` |
-| scan shift through every chain | all chains intact | lane 12, cluster 53, 0 wrong bits | `make check-scan-shift`, placed netlists |
+| scan shift through every chain | all chains intact | lane 12, cluster 53, 0 wrong bits | `check_scan_shift.py` on lane run 12's global route and cluster run 11's routed netlist |
 | rated throughput | 4,000 bytes per 1,000 cycles | 3,998 | bench `test=workload` |
 | 1,500-byte packets | about 0.3 bytes per cycle | 0.290 | bench `test=long_packets` |
 | mutants, all / control | 85% / 70% | cluster 29 of 30, 18 of 20; lane 30 of 30, 19 of 20 | `signoff --only mutants` |
