@@ -130,3 +130,31 @@ pass over every tile: after 14 minutes of pin access and 18 minutes of
 routing it was at 30% of that pass with 88 markers, and it was stopped.
 As written, the stage costs a full detailed route of the top, so it is
 not yet the quick repair it is meant to be.
+
+6. Repair trial on the routed parasitics
+========================================
+
+``eco/route_repair/repair_trial.tcl`` read the routed top with the
+flow's extracted parasitics (``6_final.spef``, both corners, the lane
+views of section 4), removed the fill cells and ran repair_design (wires
+up to 150 um), setup repair and hold repair, with no routing after them.
+
+.. table:: Repair trial on cluster run 11, routed parasitics
+
+   ====================== ================ =================
+   figure                 before           after
+   ====================== ================ =================
+   setup WNS              -143.0 ps        -87.9 ps
+   setup TNS              -9,553.1 ps      -383.1 ps
+   hold WNS               -16.3 ps         -66.5 ps
+   buffers inserted       --               1,164 (661 nets)
+   hold buffers           --               270
+   ====================== ================ =================
+
+repair_design found 553 wires longer than 150 um and 358 slew misses.
+The setup figure shows that buffering the select nets recovers most of
+the total negative slack. The slew and hold figures after repair cannot
+be trusted: a net that repair splits keeps the extracted values of the
+whole net on its first part, so the new buffers read up to 563 ps of
+slew. The repair round for the routed top therefore has to estimate the
+nets it touches, route them, and extract again before it is judged.
