@@ -138,7 +138,9 @@ most of a working day on 15 threads. `make
 lane-trial-update` applies the kit update's cell bans, wire capacitance and
 repair (`eco/kit_update/`) to a copy of the lane's latest database, and
 `make cluster-bumps` writes the modeled supply bumps that the top's IR drop
-check is fed from.
+check is fed from. `make cluster-eco-reroute ECO_NETS=...` routes the named
+nets of the routed top again; its one trial ran into a full detailed
+route and was stopped (run `cluster_route_1`, section 5).
 
 ## Documents
 
