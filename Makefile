@@ -170,6 +170,7 @@ signoff-build:
 	$(MAKE) --no-print-directory lane-abstract
 	$(MAKE) --no-print-directory cluster-synth cluster-floorplan cluster-place cluster-cts
 	$(MAKE) --no-print-directory cluster-grt cluster-route cluster-finish
+	$(MAKE) --no-print-directory cluster-route-repair cluster-redo-gds
 
 signoff-run:
 	signoff run signoff/rxe_lane.toml --out $(SIGNOFF_WORK)/rxe_lane; \

@@ -153,3 +153,16 @@ cluster-eco-reroute:
 	cp $(CLUSTER_RESULTS)/5_route.odb $(CLUSTER_RESULTS)/5_route.pre_reroute.odb
 	$(CLUSTER_ORFS) run RUN_SCRIPT=$(CLUSTER_ROOT)/eco/reroute/reroute_nets.tcl \
 	  RUN_LOG_NAME_STEM=5_4_reroute ECO_STAGE=5_route ECO_NETS="$(ECO_NETS)"
+
+# ----------------------------------------------------------------------------
+# Repair on the routed top's extracted parasitics
+# ----------------------------------------------------------------------------
+# The routed database before the repair is kept as 5_route.pre_repair.odb.
+# New and changed nets are routed again in the same session, and the final
+# stage then runs again from the repaired 5_route.odb.
+.PHONY: cluster-route-repair
+cluster-route-repair:
+	cp $(CLUSTER_RESULTS)/5_route.odb $(CLUSTER_RESULTS)/5_route.pre_repair.odb
+	$(CLUSTER_ORFS) run RUN_SCRIPT=$(CLUSTER_ROOT)/eco/route_repair/route_repair.tcl \
+	  RUN_LOG_NAME_STEM=5_5_route_repair
+	$(CLUSTER_ORFS) do-finish
