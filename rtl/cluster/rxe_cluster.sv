@@ -500,9 +500,19 @@ module rxe_cluster (
   // ==========================================================================
   // Protocol checks
   // ==========================================================================
+  // Checks start once a reset has acted, because the synchronized reset can
+  // power up high
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n_sync) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The store reads the lane requests a cycle late for its idle term, which
   // holds only while no lane can raise one with the cluster drained
-  assert property (@(posedge core_clk) disable iff (!core_rst_n_sync)
+  assert property (@(posedge core_clk) disable iff (!core_rst_n_sync || !checks_armed)
     status_drained |-> save_valid == '0 && restore_request_valid == '0);
 
 endmodule

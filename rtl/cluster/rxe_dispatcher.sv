@@ -784,9 +784,19 @@ module rxe_dispatcher (
   // ==========================================================================
   // Protocol checks
   // ==========================================================================
-  assert property (@(posedge core_clk) disable iff (!core_rst_n_sync) done_missing == '0);
-  assert property (@(posedge core_clk) disable iff (!core_rst_n_sync) save_missing == '0);
-  assert property (@(posedge core_clk) disable iff (!core_rst_n_sync) credit_overflow == '0);
-  assert property (@(posedge core_clk) disable iff (!core_rst_n_sync) packets_overflow == '0);
+  // Checks start once a reset has acted, because the synchronized reset can
+  // power up high
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n_sync) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n_sync || !checks_armed) done_missing == '0);
+  assert property (@(posedge core_clk) disable iff (!core_rst_n_sync || !checks_armed) save_missing == '0);
+  assert property (@(posedge core_clk) disable iff (!core_rst_n_sync || !checks_armed) credit_overflow == '0);
+  assert property (@(posedge core_clk) disable iff (!core_rst_n_sync || !checks_armed) packets_overflow == '0);
 
 endmodule

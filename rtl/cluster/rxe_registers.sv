@@ -218,7 +218,17 @@ module rxe_registers (
     end
   end
 
-  assert property (@(posedge core_clk) disable iff (!core_rst_n_sync)
+  // Checks start once a reset has acted, because the synchronized reset can
+  // power up high
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n_sync) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n_sync || !checks_armed)
                    (table_word_write != '0) == (write_accepted && table_data_selected));
 
   // ==========================================================================

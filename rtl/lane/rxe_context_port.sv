@@ -546,6 +546,16 @@ module rxe_context_port #(
     end
   end
 
-  assert property (@(posedge core_clk) disable iff (!reset_n) want_overflow == '0);
+  // Checks start once a reset has acted, because the synchronized reset can
+  // power up high
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!reset_n || !checks_armed) want_overflow == '0);
 
 endmodule
