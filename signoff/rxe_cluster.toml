@@ -148,4 +148,4 @@ reason = "scan flops are swapped in and stitched into chains after synthesis"
 # ============================================================================
 
 [power]
-workload = "test=workload"
+workload = "test=workload +apb_period_ns=10"

@@ -2293,6 +2293,8 @@ module rxe_cluster_tb;
       "core_reset", "apb_reset": apb_period_ns = 10.0;
       default:                                               apb_period_ns = core_period_ns;
     endcase
+    // The power run takes apb_clk at its signed-off period
+    void'($value$plusargs("apb_period_ns=%f", apb_period_ns));
     $display("test %s: core_clk %0.3f ns, apb_clk %0.3f ns", test_name, core_period_ns, apb_period_ns);
 
     case (test_name)
