@@ -158,3 +158,44 @@ be trusted: a net that repair splits keeps the extracted values of the
 whole net on its first part, so the new buffers read up to 563 ps of
 slew. The repair round for the routed top therefore has to estimate the
 nets it touches, route them, and extract again before it is judged.
+
+7. Sign-off on the routed lane
+==============================
+
+Once lane run 13 had written its GDS and its views from the routed
+layout, run 11's database was streamed again with the lane's GDS
+(``make cluster-redo-gds``) and judged in full with ``--record``
+(build folder ``rxe_cluster_run13``). The top's database itself is
+unchanged, so it was still laid out on the lane's tree-stage LEF.
+
+.. table:: Top sign-off of run 11 on the lane's tree-stage and routed views
+
+   ============================== =========================== ===========================
+   figure                         lane run 10 tree views      lane run 13 routed views
+   ============================== =========================== ===========================
+   setup, func, SS                -143.0 ps, 226 endpoints    -143.0 ps, 200 endpoints
+   setup TNS                      -9.55 ns                    -9.01 ns
+   hold, FF                       -26.7 ps, 12 endpoints      -11.1 ps, 5 endpoints
+   slew over 320 ps, SS           485 pins                    477 pins
+   clock slew, TT                 131.3 ps, 85 pins           131.3 ps, 85 pins
+   routing markers                3                           3
+   DRC                            not run (no GDS)            2 markers, M4.S.2
+   LVS                            not run (no GDS)            1 short
+   power / IR                     not run (no GDS)            workload period refused
+   checks passed                  18                          18
+   ============================== =========================== ===========================
+
+Hold at lane 3's scan inputs moved from -26.7 to -11.1 ps on the routed
+views, and the setup miss is the top's own path, so it did not move. The
+DRC deck ran on 382 of the die's 1,908 windows, and its two judged
+markers (M4.S.2) lie at the routing markers' spot, (253.0, 244.5) um.
+LVS found one short from the top's VSS into lane 3, and the macro check
+found that the routed lane's LEF differs from the tree-stage LEF in its
+obstruction boxes on M1 and the implant layers, which now reach 0.04 um
+from the lane's edge against 1.08 um before. Both point to a top laid out
+on the earlier LEF, and the next top run starts from the routed lane's
+views. The power check refused the workload, which ran ``apb_clk`` at
+the core period; with the bench's new ``+apb_period_ns=10`` power passes
+(``signoff --only power,ir``), each lane counted at the 29.19 mW of its
+own run. The levels check needs the lane's own run to pass, and it does
+not.

@@ -27,6 +27,7 @@ from global routing parasitics at global route.
    `lane_route_2.rst`_    global route  --        --        --        90         --    --        --       --
    `lane_update_1.rst`_   global route  -0.9      -1.7      -28.0     --         --    --        43,055   --
    `lane_route_4.rst`_    detail route  +9.9      0.0       -31.0     0          1     6,115.8   40,820   59.1%
+   `lane_route_5.rst`_    GDS           -128.9    -3,046.5  +5.1      0          1     6,117.4   40,847   59.1%
    ====================== ============= ========= ========= ========= ========== ===== ========= ======== ============
 
 The row ``lane_trial_1`` is the trial extraction of ``lane_route_1``'s
@@ -55,6 +56,7 @@ was placed afresh after an RTL change, so its overflow is that placement's.
 .. _lane_route_3.rst: lane_route_3.rst
 .. _lane_update_1.rst: lane_trial_update_1.rst
 .. _lane_route_4.rst: lane_route_4.rst
+.. _lane_route_5.rst: lane_route_5.rst
 
 The cluster runs are given in the table below. Runs 1 to 6 rest on lane
 views from a placed lane with an ideal clock, and run 7 on views from the
@@ -85,6 +87,7 @@ store's registered save requests.
    `cluster_cts_9.rst`_     global route  -232.6    -92,782.8  -40.8     0          --    3,986.1   32,321   52.9%
    `cluster_cts_10.rst`_    global route  -229.7    -4,097.5   -52.3     0          --    3,997.2   32,170   52.9%
    `cluster_route_1.rst`_   detail route  -65.5     -424.1     +19.4     0          0     4,087.6   33,237   52.9%
+   `cluster_route_2.rst`_   detail route  +6.3      0.0        -3.7      0          --    --        --       --
    ======================== ============= ========= ========== ========= ========== ===== ========= ======== ============
 
 .. _cluster_place_1.rst: cluster_place_1.rst
@@ -98,8 +101,15 @@ store's registered save requests.
 .. _cluster_cts_9.rst: cluster_cts_9.rst
 .. _cluster_cts_10.rst: cluster_cts_10.rst
 .. _cluster_route_1.rst: cluster_route_1.rst
+.. _cluster_route_2.rst: cluster_route_2.rst
 
 The rows ``lane_route_4`` and ``cluster_route_1`` give the slack of their
 global route after repair and the detailed router's marker count after
-its last finished pass. Their sign-off figures, where a run has them, are
+its last finished pass. The row ``lane_route_5`` gives the slack of the
+routed lane on its extracted parasitics, from the final stage's report,
+and the marker count of the router's last pass. The row
+``cluster_route_2`` is the route repair of run 11's routed top, with the
+slack of its first session (extracted parasitics for untouched nets,
+placement estimates for changed ones); its detailed route stopped in the
+third pass, so it has no routed database. Their sign-off figures, where a run has them, are
 in the records.

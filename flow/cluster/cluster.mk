@@ -157,12 +157,15 @@ cluster-eco-reroute:
 # ----------------------------------------------------------------------------
 # Repair on the routed top's extracted parasitics
 # ----------------------------------------------------------------------------
-# The routed database before the repair is kept as 5_route.pre_repair.odb.
-# New and changed nets are routed again in the same session, and the final
-# stage then runs again from the repaired 5_route.odb.
+# The repair runs on a copy without wires and writes its changes as a script,
+# which the second session makes on the routed database before it routes the
+# touched nets again. The routed database before the repair is kept as
+# 5_route.pre_repair.odb, and the final stage then runs again.
 .PHONY: cluster-route-repair
 cluster-route-repair:
 	cp $(CLUSTER_RESULTS)/5_route.odb $(CLUSTER_RESULTS)/5_route.pre_repair.odb
 	$(CLUSTER_ORFS) run RUN_SCRIPT=$(CLUSTER_ROOT)/eco/route_repair/route_repair.tcl \
 	  RUN_LOG_NAME_STEM=5_5_route_repair
+	$(CLUSTER_ORFS) run RUN_SCRIPT=$(CLUSTER_ROOT)/eco/route_repair/route_apply.tcl \
+	  RUN_LOG_NAME_STEM=5_6_route_apply
 	$(CLUSTER_ORFS) do-finish

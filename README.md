@@ -18,28 +18,39 @@ signal pin on the north edge.
 ## Status
 
 The design is not signed off. The RTL is frozen (see below). Both levels
-are at full size and pass the testbench. The top is routed clean in the
-router's own count (run `cluster_route_1`), and its sign-off routing check
-finds three markers in one spot on M4. The lane's detailed route came down
-to one marker, at a pin of the tail engine's reach SRAM (run
-`lane_route_4`), and was killed at its 43rd pass when the machine ran out
-of memory, before it wrote its database. Neither level has a GDS yet, and
-the top's sign-off run rests on lane views from the
-lane's clock tree stage. Figures are from the commit that carries this
+are at full size, routed, streamed to GDS and judged by a full sign-off
+run. The lane (run `lane_route_5`) passes 22 checks, among them DRC, LVS,
+IR drop and power, and misses setup by 128.9 ps on its extracted wires,
+slew on 134 pins, one routing marker at an SRAM corner, one clock pin's
+slew and six unbuffered scan outputs. The top (run `cluster_route_1`,
+judged on the routed lane's views and GDS) passes 18 checks and misses
+setup by 143.0 ps and hold by 11.1 ps, slew on 477 pins and clock slew on
+85, with three routing and two DRC markers in one spot, one LVS short
+from its supply into lane 3 and a lane LEF that changed after the top was
+laid out. A route repair of the top's routed database reached +6.3 ps of
+setup in its own count, but its detailed route stopped in the third pass
+(run `cluster_route_2`). Figures are from the commit that carries this
 README and the runs named, whose records are in `runs/`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| lane setup, slow, global route | 1176 ps period, WNS 0 | +9.9 ps | run `lane_route_4` |
-| lane hold, fast, global route | WNS 0 | -31.0 ps before the port delay cells of detailed route | run `lane_route_4` |
-| lane detailed route | no marker | 1 from pass 7 to 42, killed out of memory at pass 43 | run `lane_route_4` |
+| lane setup / hold, sign-off, all modes and corners | WNS 0 | -128.9 ps (282 endpoints, SS) / +5.5 ps | `signoff run`, lane run 13 (`lane_route_5`) |
+| lane signal / clock slew | 320 ps / 60 ps at typical | 398 ps (134 pins, SS) / 70.1 ps (1 pin) | `signoff run`, lane run 13 |
+| lane detailed route | no marker | 1 (M4, reach and seed SRAM corner) | lane run 13, router and sign-off |
+| lane DRC / LVS | limits of `signoff/` | pass / pass | `signoff run`, lane run 13 |
+| lane static IR drop | 0.6% (lane share of 2%) | 0.37% | `signoff run`, lane run 13 |
+| lane power, workload | (figure) | 29.2 mW | `signoff run`, lane run 13 |
 | lane utilization, start | 54% | 55.8% | run `lane_cts_3` |
-| lane SLVT share after global route | at most 32% | 8.6% | run `lane_route_4` (stage report) |
-| lane cells, placed | about 24,000 planned | 36,252 | run `lane_cts_3` |
-| top setup / hold after clock tree and repair | WNS 0 | -11.9 ps / +17.1 ps | run `cluster_route_1` |
-| top setup / hold at global route after repair | WNS 0 | -65.5 ps (17 endpoints) / +19.4 ps | run `cluster_route_1` |
+| lane utilization, routed | (figure) | 59.1% | lane run 13 |
+| lane SLVT share | at most 32% | 8.6% | lane run 13 (final report) |
+| lane cells, routed | about 24,000 planned | 40,847 | lane run 13 |
+| top setup / hold, sign-off, all modes and corners | WNS 0 | -143.0 ps (200 endpoints, SS) / -11.1 ps (5 endpoints, FF) | `signoff run`, top run 11 on lane run 13's views |
+| top setup / hold after the route repair, repair's own count | WNS 0 | +6.3 ps / -3.7 ps (no routed database) | run `cluster_route_2` |
+| top signal / clock slew | 320 ps / 60 ps at typical | 546 ps (477 pins, SS) / 131.3 ps (85 pins) | `signoff run`, top run 11 |
 | top global-route overflow | 0 | 0 | run `cluster_route_1` |
 | top detailed route | no marker | 0 in the router's count; 3 in sign-off's routing check | run `cluster_route_1` |
+| top DRC / LVS | limits of `signoff/` | 2 markers (M4.S.2, one spot) / 1 short (VSS into lane 3) | `signoff run`, top run 11 |
+| top power, workload | (figure) | pass, lanes at 29.19 mW each | `signoff --only power,ir`, top run 11 |
 | top utilization, start | 52% | 52.9% | run `cluster_cts_9` |
 | top SLVT share | at most 32% | 0% | run `cluster_cts_9` |
 | top aspect ratio | about 1.5:1 | 1.50 | run `cluster_place_5` |
@@ -49,20 +60,20 @@ README and the runs named, whose records are in `runs/`.
 | scan shift through every chain | all chains intact | lane 12, cluster 53, 0 wrong bits | `check_scan_shift.py` on lane run 12's global route and cluster run 11's routed netlist |
 | rated throughput | 4,000 bytes per 1,000 cycles | 3,998 | bench `test=workload` |
 | 1,500-byte packets | about 0.3 bytes per cycle | 0.290 | bench `test=long_packets` |
-| mutants, all / control | 85% / 70% | cluster 29 of 30, 18 of 20; lane 30 of 30, 19 of 20 | `signoff --only mutants` |
+| mutants, all / control | 85% / 70% | cluster 29 of 30, 18 of 20; lane 30 of 30, 19 of 20 | `signoff run`, both levels |
 | coverage, lines / branches | 90% / 90% | lane 99.4% / 99.5%, cluster 99.6% / 99.4% | `signoff --only coverage` |
-| flat timing across the hierarchy | WNS 0, both modes and corners | not yet run on routed levels | `make check-flat-timing` |
-| top sign-off setup / hold, all modes and corners | WNS 0 | -143.0 ps (226 endpoints, SS) / -26.7 ps (12 endpoints, FF), on the lane's tree-stage views | `signoff run`, top, run `cluster_route_1` |
-| top signal / clock slew | 320 ps / 60 ps at typical | 546 ps (485 pins, SS) / 131.3 ps (85 pins) | `signoff run`, top, run `cluster_route_1` |
-| top DRC, LVS, IR drop, power | limits of `signoff/` | not run: no top GDS while the lane has none | |
-| lane sign-off run | SIGNOFF PASS | not run: no routed lane database | |
+| flat timing across the hierarchy | WNS 0, both modes and corners | fails: -185.4 ps (func, slow) and 3,880 drivers without parasitics | `make check-flat-timing` on lane run 13 and top run 11 |
 
-Slack at the top rests on lane views from the lane's clock tree stage, and
-the SRAMs have typical views only, so every top figure is an estimate.
+The SRAMs have typical views only, so every figure on a path through an
+SRAM is an estimate. The top's routed database was laid out on the lane's
+clock-tree-stage views, and is judged here on the routed lane's views.
 
 The RTL is frozen at commit 350d0d4. Any later change to `rtl/` needs a
 reason from a timing or layout report, a review finding or a failing test,
-and names it in its commit. The last two changes before the freeze came
+and names it in its commit. One change followed so far, to the checks
+alone: the lane's sign-off gatesim (lane run 13) fired the cluster's
+drained check from a random start before any reset had acted, so each
+module's assertions now wait for a flag that the reset sets. The last two changes before the freeze came
 from the top's global route. The first registers the lanes' save requests
 beside the store's bank arbiters (run `cluster_cts_9`: -232.6 ps on lane
 3's save request into the 288-bit word select). The second gives the
@@ -97,9 +108,24 @@ These were found by tests, probes or reading, and are not yet fixed.
   choice, which follows a lane's raw restore request, so its gating check
   starts in the lane (-65.5 ps at the top's global route, run
   `cluster_route_1`). The enable can be made independent of restores.
-- The lane's detailed route leaves one spacing marker on M4 at the reach
-  SRAM's `seed_read[0]` pin (77.8, 121.2 um) in runs 10 and 12, which no
-  later pass removes.
+- The lane's detailed route leaves one spacing marker on M4 where the
+  seed SRAM's `seed_read[0]` pin meets the corner of the reach SRAM
+  (77.8, 121.2 um) in runs 10, 12 and 13. The macro script stacks the two
+  SRAMs with no gap.
+- At both levels the global-route estimate under-reads the routed wire
+  loads: the lane lost 91 ps of setup from global route to its extracted
+  wires, and the top 143 ps.
+- The lane's scan outputs are stitched after the flow buffers its ports,
+  so six of them are driven straight by a flop.
+- The top's routed database was laid out on the lane's tree-stage LEF.
+  The routed lane's obstructions reach closer to its edge, and the merged
+  GDS has one short from the top's VSS into lane 3.
+- The route repair's detailed route rips up and routes every tile again,
+  so it costs as much as a full route, and its first attempt stopped on a
+  cell whose other pins kept their wires (DRT-1231).
+- Flat timing across the hierarchy finds 3,880 drivers without parasitics
+  and a -185.4 ps path from lane 2 to a top scan output; the cause of the
+  missing parasitics is not yet known.
 - The dispatcher's placement loop has little margin in the unit-level
   timing (+0.3 ps); the placed top met setup after repair.
 
@@ -138,9 +164,12 @@ most of a working day on 15 threads. `make
 lane-trial-update` applies the kit update's cell bans, wire capacitance and
 repair (`eco/kit_update/`) to a copy of the lane's latest database, and
 `make cluster-bumps` writes the modeled supply bumps that the top's IR drop
-check is fed from. `make cluster-eco-reroute ECO_NETS=...` routes the named
-nets of the routed top again; its one trial ran into a full detailed
-route and was stopped (run `cluster_route_1`, section 5).
+check is fed from. `make cluster-route-repair` repairs slew, setup and
+hold on the routed top's extracted parasitics and routes the touched nets
+again (`eco/route_repair/`, run `cluster_route_2`). `make
+cluster-eco-reroute ECO_NETS=...` routes the named nets of the routed top
+again; its one trial ran into a full detailed route and was stopped (run
+`cluster_route_1`, section 5).
 
 ## Documents
 
