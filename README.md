@@ -19,18 +19,19 @@ signal pin on the north edge.
 
 The design is not signed off. The RTL is frozen (see below). Both levels
 are at full size, routed, streamed to GDS and judged by a full sign-off
-run. The lane (run `lane_route_5`) passes 22 checks, among them DRC, LVS,
-IR drop and power, and misses setup by 128.9 ps on its extracted wires,
-slew on 134 pins, one routing marker at an SRAM corner, one clock pin's
-slew and six unbuffered scan outputs. The top (run `cluster_route_1`,
-judged on the routed lane's views and GDS) passes 18 checks and misses
-setup by 143.0 ps and hold by 11.1 ps, slew on 477 pins and clock slew on
-85, with three routing and two DRC markers in one spot, one LVS short
-from its supply into lane 3 and a lane LEF that changed after the top was
-laid out. A route repair of the top's routed database reached +6.3 ps of
-setup in its own count, but its detailed route stopped in the third pass
-(run `cluster_route_2`). Figures are from the commit that carries this
-README and the runs named, whose records are in `runs/`.
+run. The lane (run `lane_route_5`) passes 22 checks, among them DRC,
+LVS, IR drop and power, and misses setup by 128.9 ps on its extracted
+wires, slew on 134 pins, one routing marker at an SRAM corner, one clock
+pin's slew and six unbuffered scan outputs. The top (run
+`cluster_route_1`, judged on the routed lane's views and GDS) passes 18
+checks and misses setup by 143.0 ps and hold by 11.1 ps, slew on 477
+pins and clock slew on 85, with three routing and two DRC markers in one
+spot, one LVS short from its supply into lane 3, a lane LEF that changed
+after the top was laid out, and a static IR drop of 7.35% against its
+1.4% share. A route repair of the top's routed database reached +6.3 ps
+of setup in its own count, but its detailed route stopped in the third
+pass (run `cluster_route_2`). Figures are from the commit that carries
+this README and the runs named, whose records are in `runs/`.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -50,7 +51,8 @@ README and the runs named, whose records are in `runs/`.
 | top global-route overflow | 0 | 0 | run `cluster_route_1` |
 | top detailed route | no marker | 0 in the router's count; 3 in sign-off's routing check | run `cluster_route_1` |
 | top DRC / LVS | limits of `signoff/` | 2 markers (M4.S.2, one spot) / 1 short (VSS into lane 3) | `signoff run`, top run 11 |
-| top power, workload | (figure) | pass, lanes at 29.19 mW each | `signoff --only power,ir`, top run 11 |
+| top power, workload | (figure) | 141.4 mW, lanes at 29.19 mW each | `signoff --only power,ir`, top run 11 |
+| top static IR drop | 1.4% (top share of 2%) | 7.35% VDD, 5.54% VSS, worst at the lanes' supply pins | `signoff --only power,ir`, top run 11 |
 | top utilization, start | 52% | 52.9% | run `cluster_cts_9` |
 | top SLVT share | at most 32% | 0% | run `cluster_cts_9` |
 | top aspect ratio | about 1.5:1 | 1.50 | run `cluster_place_5` |
@@ -123,9 +125,14 @@ These were found by tests, probes or reading, and are not yet fixed.
 - The route repair's detailed route rips up and routes every tile again,
   so it costs as much as a full route, and its first attempt stopped on a
   cell whose other pins kept their wires (DRT-1231).
-- Flat timing across the hierarchy finds 3,880 drivers without parasitics
-  and a -185.4 ps path from lane 2 to a top scan output; the cause of the
-  missing parasitics is not yet known.
+- Flat timing across the hierarchy finds a -185.4 ps path from lane 2 to
+  a top scan output, and counts 3,880 drivers without parasitics. All of
+  those drive nets with no load (clock tree dummy loads, the unused upper
+  64 outputs of each lane's 64x256 SRAMs, two unread APB address bits),
+  and the check is to count loaded drivers only.
+- The top's supply mesh (M8 and M9 at 43.2 um) and its modeled bumps (every
+  other M9 strap, rows 50 um apart) give a 7.35% static drop at the lanes'
+  supply pins against the top's 1.4% share.
 - The dispatcher's placement loop has little margin in the unit-level
   timing (+0.3 ps); the placed top met setup after repair.
 
