@@ -59,12 +59,12 @@ this README and the runs named, whose records are in `runs/`.
 | channels between lanes | at most 12 um | 10.8 um | `make check-targets` |
 | kit update, whole (bans and 1.12x M1-M7 capacitance) | ECO sign-off at unchanged limits | -94.4 ps before repair, -0.9 ps after the ECO repair (lane, global route) | run `lane_trial_update_1` |
 | no unknown control output after reset | none | none (Icarus, four-state) | `make check-xstate` |
-| scan shift through every chain | all chains intact | lane 12, cluster 53, 0 wrong bits | `check_scan_shift.py` on lane run 12's global route and cluster run 11's routed netlist |
+| scan shift through every chain | all chains intact | lane 12 chains, 0 wrong bits (routed, lane run 13); cluster 53 chains, 0 wrong bits (routed, run 11) | `make check-scan-shift` |
 | rated throughput | 4,000 bytes per 1,000 cycles | 3,998 | bench `test=workload` |
 | 1,500-byte packets | about 0.3 bytes per cycle | 0.290 | bench `test=long_packets` |
 | mutants, all / control | 85% / 70% | cluster 29 of 30, 18 of 20; lane 30 of 30, 19 of 20 | `signoff run`, both levels |
 | coverage, lines / branches | 90% / 90% | lane 99.4% / 99.5%, cluster 99.6% / 99.4% | `signoff --only coverage` |
-| flat timing across the hierarchy | WNS 0, both modes and corners | fails: -185.4 ps (func, slow) and 3,880 drivers without parasitics | `make check-flat-timing` on lane run 13 and top run 11 |
+| flat timing across the hierarchy | WNS 0, both modes and corners | func slow -185.4 ps, shift slow +89.5 ps, 3,880 drivers without parasitics; fast corner not obtained | `make check-flat-timing` on lane run 13 and top run 11 |
 
 The SRAMs have typical views only, so every figure on a path through an
 SRAM is an estimate. The top's routed database was laid out on the lane's
@@ -128,8 +128,8 @@ These were found by tests, probes or reading, and are not yet fixed.
 - Flat timing across the hierarchy finds a -185.4 ps path from lane 2 to
   a top scan output, and counts 3,880 drivers without parasitics. All of
   those drive nets with no load (clock tree dummy loads, the unused upper
-  64 outputs of each lane's 64x256 SRAMs, two unread APB address bits),
-  and the check is to count loaded drivers only.
+  64 outputs of each lane's 64x256 SRAMs, two unread APB address bits).
+  The check counts every driver without parasitics, loaded or not.
 - The top's supply mesh (M8 and M9 at 43.2 um) and its modeled bumps (every
   other M9 strap, rows 50 um apart) give a 7.35% static drop at the lanes'
   supply pins against the top's 1.4% share.
