@@ -28,6 +28,7 @@ from global routing parasitics at global route.
    `lane_update_1.rst`_   global route  -0.9      -1.7      -28.0     --         --    --        43,055   --
    `lane_route_4.rst`_    detail route  +9.9      0.0       -31.0     0          1     6,115.8   40,820   59.1%
    `lane_route_5.rst`_    GDS           -128.9    -3,046.5  +5.1      0          1     6,117.4   40,847   59.1%
+   `lane_trial_2.rst`_    GDS           -203.9    -27,759.6 +15.4     --         --    6,117.4   40,847   59.1%
    ====================== ============= ========= ========= ========= ========== ===== ========= ======== ============
 
 The row ``lane_trial_1`` is the trial extraction of ``lane_route_1``'s
@@ -57,6 +58,7 @@ was placed afresh after an RTL change, so its overflow is that placement's.
 .. _lane_update_1.rst: lane_trial_update_1.rst
 .. _lane_route_4.rst: lane_route_4.rst
 .. _lane_route_5.rst: lane_route_5.rst
+.. _lane_trial_2.rst: lane_trial_extraction_2.rst
 
 The cluster runs are given in the table below. Runs 1 to 6 rest on lane
 views from a placed lane with an ideal clock, and run 7 on views from the
@@ -105,7 +107,9 @@ store's registered save requests.
 
 The rows ``lane_route_4`` and ``cluster_route_1`` give the slack of their
 global route after repair and the detailed router's marker count after
-its last finished pass. The row ``lane_route_5`` gives the slack of the
+its last finished pass. The row ``lane_trial_2`` is the trial
+extraction of lane run 13's routed database at 1.12 times the M1 to M7
+capacitance, with OpenRCX. The row ``lane_route_5`` gives the slack of the
 routed lane on its extracted parasitics, from the final stage's report,
 and the marker count of the router's last pass. The row
 ``cluster_route_2`` is the route repair of run 11's routed top, with the
