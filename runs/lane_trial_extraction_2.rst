@@ -20,6 +20,9 @@ with propagated clocks.
    hold WNS             +17.9 ps     +15.4 ps     -2.5 ps
    ==================== ============ ============ ============
 
+At the fast corner hold goes from +5.5 to +3.3 ps and setup from +65.7
+to +56.8 ps, with no failing endpoint in either run.
+
 The worst endpoints are those of the routed lane's own miss, the head
 walker's class register and the match output's FIFO entries, and each
 loses 59 to 75 ps::
