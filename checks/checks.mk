@@ -36,6 +36,8 @@ FLAT_CLUSTER_SPEF    ?= $(CHECKS_CLUSTER_RESULTS)/6_final.spef
 FLAT_LANE_NETLIST    ?= $(CHECKS_LANE_RESULTS)/6_final.v
 FLAT_LANE_SPEF       ?= $(CHECKS_LANE_RESULTS)/6_final.spef
 FLAT_WORK            ?= $(CHECKS_WORK)/flat
+FLAT_CORNERS         ?= slow fast
+FLAT_MODES           ?= func shift
 FLAT_STORE_LIBERTY    = $(foreach macro,fakeram7_256x256 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
 flat_liberty = $$($(ORFS_LANE) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p') $(FLAT_STORE_LIBERTY)
@@ -43,9 +45,9 @@ flat_liberty = $$($(ORFS_LANE) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES:
 check-flat-timing:
 	mkdir -p $(FLAT_WORK)
 	status=0; \
-	for corner in slow fast; do \
+	for corner in $(FLAT_CORNERS); do \
 	  if [ $$corner = slow ]; then liberty="$(call flat_liberty,SLOW)"; else liberty="$(call flat_liberty,FAST)"; fi; \
-	  for mode in func shift; do \
+	  for mode in $(FLAT_MODES); do \
 	    report=$(FLAT_WORK)/$${mode}_$$corner.txt; \
 	    rm -f $$report; \
 	    FLAT_LIBERTY="$$liberty" FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_REPORT=$$report \
@@ -92,6 +94,8 @@ check-faults:
 	  --lane-odb $(CHECKS_FAULTS)/rxe_lane_swapped_scan.odb,scan_swapped_inputs,chain 3 starts at scan_in\[7\])
 	$(call check_fails,$(MAKE) --no-print-directory check-flat-timing FLAT_WORK=$(CHECKS_FAULTS)/flat \
 	  FLAT_LANE_SPEF=$(CHECKS_FAULTS)/missing.spef,flat_missing_spef,FLAT ERROR FLAT_LANE_SPEF)
+	$(call check_fails,$(MAKE) --no-print-directory check-flat-timing FLAT_WORK=$(CHECKS_FAULTS)/flat_clock_only \
+	  FLAT_CORNERS=slow FLAT_MODES=func FLAT_LANE_SPEF=$(CHECKS_CASES)/clock_only_lane.spef,flat_clock_only_lane_spef,FLAT FAIL [0-9]* drivers without parasitics)
 	mkdir -p $(CHECKS_FAULTS)/drained_early
 	sed 's/&& table_empty$$/\&\& 1'"'"'b1/' $(CHECKS_ROOT)/rtl/cluster/rxe_dispatcher.sv \
 	  > $(CHECKS_FAULTS)/drained_early/rxe_dispatcher.sv

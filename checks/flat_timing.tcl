@@ -82,13 +82,56 @@ proc capture {command} {
   return [sta::redirect_string_end]
 }
 
-# Every driver must carry extracted parasitics
-set annotation [capture {report_parasitic_annotation}]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+# Every driver with a load must carry extracted parasitics. The report lists
+# the drivers without any, then those that lack some of their loads, each
+# followed by those loads. A driver of the first list whose net has no load
+# (the tree's dummy loads, unused SRAM outputs, unread inputs) has no wire
+# to extract and is counted apart.
+set annotation [capture {report_parasitic_annotation -report_unannotated}]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> whole]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   puts $output "FLAT ERROR annotation report not read"
   close $output
   exit 1
 }
+set first [lindex [regexp -inline -indices {Found \d+ unannotated drivers[^\n]*\n} $annotation] 0]
+set last  [lindex [regexp -inline -indices {Found \d+ partially unannotated drivers} $annotation] 0]
+set names [string range $annotation [expr {[lindex $first 1] + 1}] [expr {[lindex $last 0] - 1}]]
+
+set unloaded 0
+set read     0
+foreach line [split $names "\n"] {
+  set name [string trim $line]
+  if {$name eq ""} {
+    continue
+  }
+  incr read
+  # A driving port's net carries the port's name
+  set driver [get_pins -quiet $name]
+  if {[llength $driver]} {
+    set net [get_nets -quiet -of_objects $driver]
+  } elseif {[llength [get_ports -quiet $name]]} {
+    set net [get_nets -quiet $name]
+  } else {
+    puts $output "FLAT ERROR unannotated driver $name not found"
+    close $output
+    exit 1
+  }
+  set loads 0
+  if {[llength $net]} {
+    set loads [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                     + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
+  }
+  if {!$loads} {
+    incr unloaded
+  }
+}
+if {$read != $whole} {
+  puts $output "FLAT ERROR $whole unannotated drivers reported, $read read"
+  close $output
+  exit 1
+}
+set unannotated [expr {$whole - $unloaded + $partial}]
 
 proc worst_through {check pins} {
   set path_ends [find_timing_paths -path_delay $check -through $pins]
@@ -108,7 +151,8 @@ set figures [list \
   hold_failing       [sta::endpoint_violation_count min] \
   lane_setup_wns     [worst_through max $lane_pins] \
   lane_hold_wns      [worst_through min $lane_pins] \
-  unannotated        $unannotated]
+  unannotated        $unannotated \
+  unloaded           $unloaded]
 
 puts $output "flat timing, $mode mode, $corner corner"
 foreach {key value} $figures {

@@ -65,7 +65,7 @@ this README and the runs named, whose records are in `runs/`.
 | 1,500-byte packets | about 0.3 bytes per cycle | 0.290 | bench `test=long_packets` |
 | mutants, all / control | 85% / 70% | cluster 29 of 30, 18 of 20; lane 30 of 30, 19 of 20 | `signoff run`, both levels |
 | coverage, lines / branches | 90% / 90% | lane 99.4% / 99.5%, cluster 99.6% / 99.4% | `signoff --only coverage` |
-| flat timing across the hierarchy | WNS 0, both modes and corners | func slow -185.4 ps, shift slow +89.5 ps, 3,880 drivers without parasitics; fast corner not obtained | `make check-flat-timing` on lane run 13 and top run 11 |
+| flat timing across the hierarchy | WNS 0, both modes and corners | func slow -185.4 ps, shift slow +89.5 ps; fast corner not obtained | `make check-flat-timing` on lane run 13 and top run 11 |
 
 The SRAMs have typical views only, so every figure on a path through an
 SRAM is an estimate. The top's routed database was laid out on the lane's
@@ -127,10 +127,7 @@ These were found by tests, probes or reading, and are not yet fixed.
   so it costs as much as a full route, and its first attempt stopped on a
   cell whose other pins kept their wires (DRT-1231).
 - Flat timing across the hierarchy finds a -185.4 ps path from lane 2 to
-  a top scan output, and counts 3,880 drivers without parasitics. All of
-  those drive nets with no load (clock tree dummy loads, the unused upper
-  64 outputs of each lane's 64x256 SRAMs, two unread APB address bits).
-  The check counts every driver without parasitics, loaded or not.
+  a top scan output, through a top port buffer with 669 ps of wire.
 - The top's supply mesh (M8 and M9 at 43.2 um) and its modeled bumps (every
   other M9 strap, rows 50 um apart) give a 7.35% static drop at the lanes'
   supply pins against the top's 1.4% share.
