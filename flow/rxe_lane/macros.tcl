@@ -41,12 +41,16 @@ foreach name [lsort $tables] {
 
 # Stacked flush with the east edge in the northern part, pins facing west.
 # Each is 33.25 by 46.8 um. The band left above them is over 14 um, so its
-# rows still get taps.
+# rows still get taps. The upper SRAM's lowest pin sat at the lower one's
+# corner when the two abutted, and its wire broke M4 spacing against the
+# lower one's obstruction in every detailed route, so the two are kept one
+# halo apart.
 set north_band 19.44
-set y [expr {$core_north - $north_band - 2 * 46.8}]
+set stack_gap  2.16
+set y [expr {$core_north - $north_band - 2 * 46.8 - $stack_gap}]
 foreach name [lsort $masks] {
   place_macro -macro_name $name -location [list [expr {$core_east - 33.25}] $y] -orientation R0
-  set y [expr {$y + 46.8}]
+  set y [expr {$y + 46.8 + $stack_gap}]
 }
 
 foreach inst [$block getInsts] {

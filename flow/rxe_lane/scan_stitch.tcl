@@ -97,12 +97,29 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {[llength $loads] != 1} {
     error "scan: the tie on scan_out\[$chain\] drives [llength $loads] loads"
   }
+  set port_load [llength [$net getBTerms]]
 
   set load [lindex $loads 0]
   $load disconnect
   odb::dbInst_destroy [$driver getInst]
   odb::dbNet_destroy $net
-  $load connect $previous
+
+  # The flow buffers a port only where the RTL drives it with logic, so a
+  # scan output tied straight to its port gets its buffer here, under the pin
+  if {$port_load} {
+    set buffer   [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+    set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    $load connect $port_net
+    set pin  [[lindex [$load getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] \
+                        [expr {[$core yMax] - [ord::microns_to_dbu 2.16]}]
+    $buffer setPlacementStatus PLACED
+  } else {
+    $load connect $previous
+  }
 }
 
 puts "scan: $flop_count flops in $chain_count chains of at most $chain_length"
