@@ -1,6 +1,6 @@
-====================================================
+======================================================
 Cluster run 11, route repair: slew and setup on wires
-====================================================
+======================================================
 
 The routed top of run 11 missed sign-off by -143.0 ps of setup at the slow
 corner (226 endpoints) and had 485 pins over the 320 ps slew limit, all of

@@ -29,6 +29,7 @@ from global routing parasitics at global route.
    `lane_route_4.rst`_    detail route  +9.9      0.0       -31.0     0          1     6,115.8   40,820   59.1%
    `lane_route_5.rst`_    GDS           -128.9    -3,046.5  +5.1      0          1     6,117.4   40,847   59.1%
    `lane_trial_2.rst`_    GDS           -203.9    -27,759.6 +15.4     --         --    6,117.4   40,847   59.1%
+   `lane_route_6.rst`_    global route  +18.4     0.0       -4.6      0          --    6,172.3   41,783   59.3%
    ====================== ============= ========= ========= ========= ========== ===== ========= ======== ============
 
 The row ``lane_trial_1`` is the trial extraction of ``lane_route_1``'s
@@ -59,6 +60,7 @@ was placed afresh after an RTL change, so its overflow is that placement's.
 .. _lane_route_4.rst: lane_route_4.rst
 .. _lane_route_5.rst: lane_route_5.rst
 .. _lane_trial_2.rst: lane_trial_extraction_2.rst
+.. _lane_route_6.rst: lane_route_6.rst
 
 The cluster runs are given in the table below. Runs 1 to 6 rest on lane
 views from a placed lane with an ideal clock, and run 7 on views from the

@@ -113,13 +113,16 @@ These were found by tests, probes or reading, and are not yet fixed.
   `cluster_route_1`). The enable can be made independent of restores.
 - The lane's detailed route leaves one spacing marker on M4 where the
   seed SRAM's `seed_read[0]` pin meets the corner of the reach SRAM
-  (77.8, 121.2 um) in runs 10, 12 and 13. The macro script stacks the two
-  SRAMs with no gap.
+  (77.8, 121.2 um) in runs 10, 12 and 13, whose macro script stacked the
+  two SRAMs with no gap. The script now leaves 2.16 um between them; run
+  14 has reached global route with it (run `lane_route_6`), not yet
+  detailed route.
 - At both levels the global-route estimate under-reads the routed wire
   loads: the lane lost 91 ps of setup from global route to its extracted
   wires, and the top 143 ps.
 - The lane's scan outputs are stitched after the flow buffers its ports,
-  so six of them are driven straight by a flop.
+  so six of them were driven straight by a flop in run 13. The stitch
+  script now buffers each of them (12 buffers in run 14), not yet routed.
 - The top's routed database was laid out on the lane's tree-stage LEF.
   The routed lane's obstructions reach closer to its edge, and the merged
   GDS has one short from the top's VSS into lane 3.
