@@ -77,10 +77,13 @@ lane-finish:
 # the routed database, and only the changed nets are routed again
 LANE_APPLY_ACCESS_NETS = $(LANE_RESULTS)/5_6_route_apply.access_nets
 
+# A sign-off run's parasitics folder, read by the repair when given
+LANE_REPAIR_SPEF_DIR ?=
+
 lane-route-repair:
 	cp $(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route.pre_repair.odb
 	$(ORFS_LANE) run RUN_SCRIPT=$(CURDIR)/eco/route_repair/route_repair.tcl \
-	  RUN_LOG_NAME_STEM=5_5_route_repair
+	  RUN_LOG_NAME_STEM=5_5_route_repair REPAIR_SPEF_DIR=$(LANE_REPAIR_SPEF_DIR)
 	rm -f $(LANE_APPLY_ACCESS_NETS)
 	for attempt in 1 2 3 4; do \
 	  known=$$(cat $(LANE_APPLY_ACCESS_NETS) 2>/dev/null | wc -l); \
@@ -188,15 +191,23 @@ SIGNOFF_CLUSTER_CORES ?= 6
 .PHONY: signoff signoff-build signoff-build-lane signoff-build-cluster signoff-run signoff-checks
 signoff: signoff-build signoff-run signoff-checks
 
+# The route repairs read the parasitics that sign-off extracts from the
+# routed database before them.
 signoff-build:
 	$(MAKE) --no-print-directory lane-synth lane-floorplan lane-place lane-legalize lane-cts
 	$(MAKE) --no-print-directory -j2 signoff-build-lane signoff-build-cluster
-	$(MAKE) --no-print-directory -j1 cluster-finish cluster-route-repair cluster-redo-gds \
-	  CLUSTER_CORES=$(SIGNOFF_CLUSTER_CORES)
+	$(MAKE) --no-print-directory -j1 cluster-finish CLUSTER_CORES=$(SIGNOFF_CLUSTER_CORES)
+	signoff run signoff/rxe_cluster.toml --only parasitics -j $(SIGNOFF_CLUSTER_CORES) \
+	  --out $(SIGNOFF_WORK)/rxe_cluster.repair
+	$(MAKE) --no-print-directory -j1 cluster-route-repair cluster-redo-gds \
+	  CLUSTER_CORES=$(SIGNOFF_CLUSTER_CORES) CLUSTER_REPAIR_SPEF_DIR=$(SIGNOFF_WORK)/rxe_cluster.repair/parasitics
 
 signoff-build-lane:
-	$(MAKE) --no-print-directory -j1 lane-grt lane-route lane-finish lane-route-repair lane-abstract \
-	  NUM_CORES=$(SIGNOFF_LANE_CORES)
+	$(MAKE) --no-print-directory -j1 lane-grt lane-route lane-finish NUM_CORES=$(SIGNOFF_LANE_CORES)
+	signoff run signoff/rxe_lane.toml --only parasitics -j $(SIGNOFF_LANE_CORES) \
+	  --out $(SIGNOFF_WORK)/rxe_lane.repair
+	$(MAKE) --no-print-directory -j1 lane-route-repair lane-abstract NUM_CORES=$(SIGNOFF_LANE_CORES) \
+	  LANE_REPAIR_SPEF_DIR=$(SIGNOFF_WORK)/rxe_lane.repair/parasitics
 
 signoff-build-cluster:
 	$(MAKE) --no-print-directory -j1 cluster-lane-views

@@ -167,11 +167,14 @@ cluster-eco-reroute:
 # as 5_route.pre_repair.odb, and the final stage then runs again.
 ROUTE_APPLY_ACCESS_NETS = $(CLUSTER_RESULTS)/5_6_route_apply.access_nets
 
+# A sign-off run's parasitics folder, read by the repair when given
+CLUSTER_REPAIR_SPEF_DIR ?=
+
 .PHONY: cluster-route-repair
 cluster-route-repair:
 	cp $(CLUSTER_RESULTS)/5_route.odb $(CLUSTER_RESULTS)/5_route.pre_repair.odb
 	$(CLUSTER_ORFS) run RUN_SCRIPT=$(CLUSTER_ROOT)/eco/route_repair/route_repair.tcl \
-	  RUN_LOG_NAME_STEM=5_5_route_repair
+	  RUN_LOG_NAME_STEM=5_5_route_repair REPAIR_SPEF_DIR=$(CLUSTER_REPAIR_SPEF_DIR)
 	rm -f $(ROUTE_APPLY_ACCESS_NETS)
 	for attempt in 1 2 3 4; do \
 	  known=$$(cat $(ROUTE_APPLY_ACCESS_NETS) 2>/dev/null | wc -l); \

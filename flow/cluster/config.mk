@@ -8,7 +8,7 @@ export DESIGN_NICKNAME = rxe_cluster
 
 CLUSTER_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(CLUSTER_DIR)/../..)
-export CLUSTER_DIR
+export CLUSTER_DIR PROJECT_DIR
 
 # ----------------------------------------------------------------------------
 # Hardened lane and store macros

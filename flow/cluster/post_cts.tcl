@@ -438,6 +438,11 @@ report_tns
 # ----------------------------------------------------------------------------
 # Repair at both corners
 # ----------------------------------------------------------------------------
+source $::env(PROJECT_DIR)/flow/common/gate_enables.tcl
+::buffer_gate_enables 60 BUFx4f_ASAP7_75t_L
+detailed_placement
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -99,6 +99,11 @@ estimate_parasitics -placement
 # Setup and hold repair
 # ============================================================================
 
+source $::env(PROJECT_DIR)/flow/common/gate_enables.tcl
+::buffer_gate_enables 60 BUFx4f_ASAP7_75t_L
+detailed_placement
+estimate_parasitics -placement
+
 repair_timing_helper
 
 # Delay cells on the input paths that repair_timing leaves short of hold

@@ -1,5 +1,5 @@
 # ============================================================================
-# before_detail_route.tcl : input hold on global routing parasitics
+# before_detail_route.tcl : gate enables and input hold on global routes
 # ============================================================================
 
 # Setup repair at global route takes out some of the delay cells that the
@@ -14,6 +14,13 @@ estimate_parasitics -global_routing
 # insert_buffer legalizes each new cell, which crashes (signal 8) until the
 # detailed placer has been set up in this session
 detailed_placement
+
+source $::env(PROJECT_DIR)/flow/common/gate_enables.tcl
+::buffer_gate_enables 60 BUFx4f_ASAP7_75t_L
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 
 ::lane_port_hold 40 {
   global_route -start_incremental

@@ -8,7 +8,7 @@ export DESIGN_NICKNAME = rxe_lane
 
 LANE_DIR    := $(abspath $(dir $(DESIGN_CONFIG)))
 PROJECT_DIR := $(abspath $(LANE_DIR)/../..)
-export LANE_DIR
+export LANE_DIR PROJECT_DIR
 
 # ============================================================================
 # Synthesis
