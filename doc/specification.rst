@@ -589,9 +589,10 @@ of uncertainty and a 5% early derate, at the slow and the fast corner.
 Lane inputs are registered, and lane outputs come from registers, within 20%
 of the period of the pin (235 ps). A path at the top between a lane pin and
 a register of the top therefore has 941 ps less the flip-flop overheads.
-In functional mode the top holds every lane input for at least 30 ps after
-the mean clock arrival at the lane's registers, and the lane meets hold from
-there. The lane's port registers sit on leaves whose delay is mostly wire,
+In both modes the top holds every lane input for at least 30 ps after the
+mean clock arrival at the lane's registers, and the lane meets hold from
+there. Shift mode drives the lane inputs from the same registers and wires
+as functional mode. The lane's port registers sit on leaves whose delay is mostly wire,
 which is the same at every corner, while the mean follows the clock gates'
 cell delay. They are clocked about 70 ps before the mean at SS and 50 ps
 after it at FF, so a lane input with a minimum delay of 0 left no hold

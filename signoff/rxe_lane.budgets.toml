@@ -14,11 +14,12 @@ driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5.0
 
 # Shift runs at 10 ns, and the cluster's scan paths get the same 40%
-# as its own scan ports.
+# as its own scan ports. The cluster drives the lane inputs from the same
+# registers and wires as in functional mode, so the 30 ps hold holds too.
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
-input_ns  = [0.0, 4.0]
+input_ns  = [0.03, 4.0]
 output_ns = [0.0, 4.0]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5.0

@@ -74,15 +74,14 @@ source /opt/signoff/sdc.tcl
 set outside     [at_mean_arrival core_clk]
 set port_budget [expr {0.8 * $core_period}]
 
-# In functional mode the cluster holds each lane input for 30 ps after the
-# mean arrival. The lane's port registers sit on wire-heavy leaves, which
-# do not scale with the corner, so they are clocked early at SS and late at
-# FF against the mean, and a window from 0 left no room for the hold delay.
-if {$lane_mode eq "shift"} {
-  set input_hold 0
-} else {
-  set input_hold 30
-}
+# The cluster holds each lane input for 30 ps after the mean arrival. The
+# lane's port registers sit on wire-heavy leaves, which do not scale with
+# the corner, so they are clocked early at SS and late at FF against the
+# mean, and a window from 0 left no room for the hold delay. Shift mode
+# keeps the same figure, because the same cluster registers and wires drive
+# the lane inputs in both modes; with 0 there, the inputs repaired for 30 ps
+# missed shift hold by up to 12 ps (lane run 17).
+set input_hold 30
 set inputs      [all_inputs -no_clocks]
 set outputs     [all_outputs]
 
