@@ -1595,6 +1595,7 @@ module rxe_cluster_tb;
     check_flows_of_stream(4);
     $display("table_load: %0d packets, %0d records", packets_accepted, records_seen);
     check_popcount_tables();
+    check_tail_positions();
   endtask
 
   // Every byte gives one head record whose rule names the list entry taken,
@@ -1639,6 +1640,70 @@ module rxe_cluster_tb;
     end
     finish_stream(40000);
     $display("table_load: popcount tables checked, %0d records", records_seen);
+  endtask
+
+  // A seed of one position, or of two neighbours, is shifted up through all
+  // 192 positions of the lane, one step a byte, with every position
+  // accepting. Each byte then gives a tail record for each seeded position,
+  // so every bit of the record search and of its any and many terms is seen
+  // alone and beside its neighbour. A flow's first byte picks the seed (0x01
+  // one position, 0x02 two) and zero bytes shift it. Eight new flows take
+  // context 0 and 1 of every lane.
+  task automatic check_tail_positions();
+    localparam int POSITIONS = 192;
+    localparam int FLOWS     = 8;
+    logic [255:0] word;
+    logic [255:0] every;
+    logic [7:0]   bytes [$];
+    int           first;
+    int           missed;
+
+    every = '0;
+    every[POSITIONS-1:0] = '1;
+
+    // byte b of group 0 has class b
+    word = '0;
+    for (int m = 0; m < 32; m++) word[5 * m +: 5] = 5'(m);
+    registers.table_write(TARGET_CLASSIFIER, 0, word, 4'hF);
+
+    // state 0 goes to split state 11 on class 1 and 12 on class 2, and
+    // both lead to state 1, which stays
+    registers.table_write(TARGET_LIST, 0, {192'b0, 32'b0, 16'd12, 16'd11}, 4'hF);
+    registers.table_write(TARGET_HEADER, 0, {192'b0, 10'b0, 1'b0, 1'b0, 9'd0, 11'd0, 32'h0000_0006}, 4'hF);
+    registers.table_write(TARGET_HEADER, 1, {192'b0, 10'b0, 1'b0, 1'b0, 9'd1, 11'd0, 32'h0}, 4'hF);
+    registers.table_write(TARGET_HEADER, 11, {192'b0, 4'b0, 6'd1, 1'b1, 1'b0, 9'd1, 11'd0, 32'h0}, 4'hF);
+    registers.table_write(TARGET_HEADER, 12, {192'b0, 4'b0, 6'd2, 1'b1, 1'b0, 9'd1, 11'd0, 32'h0}, 4'hF);
+    registers.table_write(TARGET_SEED, 1, 256'h1, 4'hF);
+    registers.table_write(TARGET_SEED, 2, 256'h3, 4'hF);
+    registers.table_write(TARGET_REACH, 0, every, 4'hF);
+    registers.table_write(TARGET_FIRST, 0, '0, 4'hF);
+    registers.table_write(TARGET_LOOP, 0, '0, 4'hF);
+    registers.table_write(TARGET_ACCEPT, 0, every, 4'hF);
+
+    // four packets of 49 bytes a flow, sent in turns
+    file_checking = 1'b0;
+    counter_baseline();
+    ready_mode = READY_HIGH;
+    start_traffic();
+    first = packets_accepted;
+    for (int part = 0; part < 4; part++) begin
+      for (int flow = 0; flow < FLOWS; flow++) begin
+        bytes.delete();
+        for (int i = 0; i < 49; i++) bytes.push_back(8'h00);
+        if (part == 0) bytes[0] = flow < 4 ? 8'h01 : 8'h02;
+        push_beats(480 + flow, bytes, 1'b0);
+      end
+    end
+    finish_stream(40000);
+
+    missed = 0;
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      if (!packet_location.exists(first + flow) || packet_location[first + flow] != location_of(flow)) missed++;
+    end
+    if (missed > 0) fail($sformatf("tail_positions: %0d of %0d flows missed their lane context", missed, FLOWS));
+    registers.check_flow(480);
+    registers.check_flow(487);
+    $display("table_load: tail positions checked, %0d records", records_seen);
   endtask
 
   // ==========================================================================
@@ -1830,6 +1895,91 @@ module rxe_cluster_tb;
     finish_stream(40000);
     check_flows_of_stream(4);
     $display("core_reset: %0d records checked", records_seen);
+    one_edge_resets();
+  endtask
+
+  // A reset pin pulse over one core_clk edge, in test mode
+  task automatic pulse_core_reset();
+    @(negedge core_clk);
+    #(core_period_ns / 4.0);
+    core_rst_n     = 1'b0;
+    reset_settling = 1'b1;
+    @(posedge core_clk);
+    #(core_period_ns / 4.0);
+    core_release_cycle = cycle;
+    core_rst_n = 1'b1;
+
+    in_ready_forbidden = 1'b1;
+    match_forbidden    = 1'b1;
+    for (int f = 0; f < 512; f++) expected[f].delete();
+    expected_pending = 0;
+    file_checking    = 1'b0;
+    packet_open      = 1'b0;
+    enable_clear     = 1'b1;
+    reference.core_reset();
+    registers.forget();
+    @(posedge core_clk);
+    reset_settling = 1'b0;
+  endtask
+
+  // A one-edge reset in test mode resets each lane for a single cycle, in
+  // which a context may still fetch the last byte of a beat. Each context
+  // of lane 0 in turn is kept fetching one-byte beats, after one-byte
+  // blockers have taken the contexts below it, and a fresh flow in every
+  // context must then scan from the start of its own beats. Without records
+  // the lanes never freeze, so the turns keep their place against the last
+  // release, and context c of lane 0 fetches in the lane's reset cycle when
+  // the pulse starts c + 1 cycles after a multiple of four. The pulse must
+  // not start a cycle later, because the fetch before it would then return
+  // a credit to the dispatcher just out of reset. States 0 to 31 count bytes
+  // on any class, so every 32nd byte of a flow gives one head record, with
+  // the classifier cleared or not.
+  task automatic one_edge_resets();
+    logic [7:0] bytes [$];
+    real        apb_before;
+    int         first;
+    int         missed;
+
+    for (int state = 0; state < 32; state++)
+      registers.table_write(TARGET_HEADER, state,
+                            {192'b0, 10'b0, 1'b0, 1'(state == 31), 9'((state + 1) % 32), 11'd0, 32'h0}, 4'hF);
+    apb_before    = apb_period_ns;
+    apb_period_ns = core_period_ns;
+    test_mode     = 1'b1;
+    ready_mode    = READY_HIGH;
+    pulse_core_reset();
+    enable_after_sweep();
+
+    missed = 0;
+    for (int target = 0; target < 4; target++) begin
+      for (int blocker = 0; blocker < 4 * target; blocker++) begin
+        fill_letters(bytes, 1);
+        push_beats(300 + blocker, bytes, 1'b0);
+      end
+      for (int i = 0; i < 21; i++) begin
+        fill_letters(bytes, 1);
+        push_beats(320, bytes, 1'b0);
+      end
+      wait_stream_sent(2000);
+      while ((cycle - core_release_cycle) % 4 != (target + 1) % 4) @(posedge core_clk);
+      pulse_core_reset();
+      enable_after_sweep();
+
+      first = packets_accepted;
+      for (int index = 0; index < 16; index++) begin
+        fill_letters(bytes, 32);
+        push_beats(340 + index, bytes, 1'b0);
+      end
+      wait_idle(4000);
+      for (int index = 0; index < 16; index++) begin
+        if (!packet_location.exists(first + index) || packet_location[first + index] != location_of(index)) missed++;
+      end
+    end
+    stop_and_drain();
+    test_mode     = 1'b0;
+    apb_period_ns = apb_before;
+    if (missed > 0) fail($sformatf("one_edge_resets: %0d of 64 fresh flows missed their lane context", missed));
+    $display("core_reset: one-edge resets in test mode checked, %0d records", records_seen);
   endtask
 
   // ==========================================================================
