@@ -102,3 +102,32 @@ check-faults:
 	! cmp -s $(CHECKS_ROOT)/rtl/cluster/rxe_dispatcher.sv $(CHECKS_FAULTS)/drained_early/rxe_dispatcher.sv
 	$(call check_fails,python3 $(CHECKS_DIR)/check_assertions.py --work $(CHECKS_FAULTS)/assertions \
 	  --replace $(CHECKS_FAULTS)/drained_early/rxe_dispatcher.sv,assertions_drained_early,ASSERT FAIL table_load)
+
+# ============================================================================
+# Bound checks on broken RTL copies
+# ============================================================================
+
+# Each copy is made with sed from the current RTL and must differ from it
+define broken_copy
+	mkdir -p $(CHECKS_FAULTS)/$(1)
+	sed $(3) $(CHECKS_ROOT)/rtl/$(2) > $(CHECKS_FAULTS)/$(1)/$(notdir $(2))
+	! cmp -s $(CHECKS_ROOT)/rtl/$(2) $(CHECKS_FAULTS)/$(1)/$(notdir $(2))
+endef
+
+assertion_faults = $(call check_fails,python3 $(CHECKS_DIR)/check_assertions.py --work $(CHECKS_FAULTS)/assertions_$(1) \
+	  --replace $(CHECKS_FAULTS)/$(1)/$(notdir $(2)),assertions_$(1),$(3))
+
+check-faults: check-faults-bound
+
+.PHONY: check-faults-bound
+check-faults-bound:
+	$(call broken_copy,list_write,lane/rxe_head_walker.sv,'s/table_write && table_target == TARGET_LIST &&/table_write \&\& (table_target == TARGET_LIST || m == 1) \&\&/')
+	$(call assertion_faults,list_write,lane/rxe_head_walker.sv,ASSERT FAIL .* we_in header .* list 1)
+	$(call broken_copy,seed_enable,lane/rxe_tail_engine.sv,'s/assign seed_enable   = .*/assign seed_enable   = 1'"'"'b1;/')
+	$(call assertion_faults,seed_enable,lane/rxe_tail_engine.sv,ASSERT FAIL .* ce_in header .* seed 1. expected)
+	$(call broken_copy,held_enable,lane/rxe_lane_sram.sv,'s/freeze ? held_enable  :/freeze ? 1'"'"'b1 :/')
+	$(call assertion_faults,held_enable,lane/rxe_lane_sram.sv,ASSERT FAIL .* frozen SRAM changed ce_in 0 to 1)
+	$(call broken_copy,stage1,common/rxe_reset_sync.sv,'/stage1 <= 1.b0;/d')
+	$(call assertion_faults,stage1,common/rxe_reset_sync.sv,ASSERT FAIL .* reset released with the pin seen high at 1)
+	$(call broken_copy,bridge_reset,cluster/rxe_apb_bridge_core.sv,'s/assign half_rst_n = core_rst_n_sync & apb_running;/assign half_rst_n = apb_running;/')
+	$(call assertion_faults,bridge_reset,cluster/rxe_apb_bridge_core.sv,ASSERT FAIL .* bridge core half not reset with the core)

@@ -1956,6 +1956,9 @@ module rxe_cluster_tb;
         fill_letters(bytes, 1);
         push_beats(300 + blocker, bytes, 1'b0);
       end
+
+      // 21 beats leave the read slot short of slot 7 at the pulse, so a
+      // slot that stepped in the reset cycle would not land on slot 0
       for (int i = 0; i < 21; i++) begin
         fill_letters(bytes, 1);
         push_beats(320, bytes, 1'b0);

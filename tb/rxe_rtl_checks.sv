@@ -320,6 +320,38 @@ module rxe_reset_release_check (
 endmodule
 
 // ============================================================================
+// Core half of the register bridge at a core reset
+// ============================================================================
+module rxe_bridge_reset_check (
+  input logic       core_clk,
+  input logic       core_rst_n_sync,
+  input logic [1:0] state,
+  input logic       register_request,
+  input logic       bridge_acknowledge
+);
+
+  localparam logic [1:0] WAIT_LOW = 2'd0;
+
+  logic armed = 1'b0;
+  logic reset_edge;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n_sync) armed <= 1'b1;
+    reset_edge <= !core_rst_n_sync;
+  end
+
+  // Reset at the same edge as the register block, waiting for a low request
+  always_ff @(posedge core_clk) begin
+    if (armed && reset_edge) begin
+      assert (state == WAIT_LOW && !register_request && !bridge_acknowledge)
+        else $error("bridge core half not reset with the core (state %0d, request %0d, acknowledge %0d)",
+                    state, register_request, bridge_acknowledge);
+    end
+  end
+
+endmodule
+
+// ============================================================================
 // Bindings
 // ============================================================================
 bind rxe_lane_sram rxe_sram_freeze_check #(.ADDR_WIDTH(ADDR_WIDTH)) u_freeze_check (.*);
@@ -357,3 +389,5 @@ bind rxe_context_port rxe_context_port_check #(.POSITIONS(NFA_POSITIONS)) u_cont
 bind rxe_registers rxe_register_sweep_check u_register_sweep_check (.*);
 
 bind rxe_reset_sync rxe_reset_release_check u_reset_release_check (.*);
+
+bind rxe_apb_bridge_core rxe_bridge_reset_check u_bridge_reset_check (.*);
