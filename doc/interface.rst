@@ -27,9 +27,10 @@ In scan shift both clocks run at 100 MHz, ``core_clk`` from its own pin.
 
 Each domain has an active-low reset pin. The reset is asserted
 asynchronously and released through a two-stage synchronizer in its own
-domain. All other flip-flops take the synchronized reset synchronously. In
-test mode (``test_mode`` high) the synchronizers are bypassed and the pin
-drives the reset directly.
+domain, at the second rising clock edge that finds the pin high. All other
+flip-flops take the synchronized reset synchronously. In test mode
+(``test_mode`` high) the synchronizers are bypassed and the pin drives the
+reset directly.
 
 1.1 Core reset alone
 --------------------
@@ -52,6 +53,10 @@ store ends (256 cycles of ``core_clk`` after release):
   reset was seen there completes normally, because the two clocks are
   asynchronous. A ``clear_all`` write is answered normally although it
   starts the sweep.
+
+The core half of the register bridge takes the core reset at the same edge
+as the register block, so no request or acknowledge of a cut transfer is
+left after that edge.
 
 After the sweep the dispatcher discards beats until the next beat with
 ``in_sop`` high, because the upstream block was not reset and may resume in
@@ -501,10 +506,12 @@ classifier ``[2:0]``, and ``restore_context`` is ignored for table words.
 Mask bits at and above ``NFA_POSITIONS`` read back as zero. A context load
 is staged one cycle after it arrives, and the context switches at its next
 pass through stage 3, at most four cycles later. Table access is offline: the cluster sends
-it only while it is drained. A lane loads a read-back word into its save
-register without checking whether a save there still waits for its grant,
-so a table read must reach a lane only while no context of that lane has a
-save pending or granted.
+it only while it is drained. Outside a freeze, a lane SRAM is enabled only
+for a read that a byte in flight uses or for the entry of a table word, and
+only a table write raises its write enable. A lane loads a read-back word
+into its save register without checking whether a save there still waits
+for its grant, so a table read must reach a lane only while no context of
+that lane has a save pending or granted.
 
 8. Scan
 =======
