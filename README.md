@@ -94,7 +94,7 @@ whose records are in `runs/`.
 | rated throughput | 4,000 bytes per 1,000 cycles | 4,000 | bench `test=workload` (`throughput_1`) |
 | 4-byte packets of one bank / mixed short packets | 2,000 / 1,815 bytes per 1,000 cycles (specification, section 5.2), each within 5% | 2,006 / 1,815 | bench `test=short_packets` |
 | 1,500-byte packets | about 0.3 bytes per cycle | 0.290 | bench `test=long_packets` |
-| mutants, all / control | 85% / 70% | cluster 29 of 30, 19 of 20; lane 30 of 30, 20 of 20 (1 equivalent); another draw (`--seed 2`): cluster 26 of 30, 20 of 20, lane 29 of 30, 17 of 20 | `signoff run --only mutants`, both levels, at commit eddaf46 |
+| mutants, all / control | 85% / 70% | cluster 29 of 30, 19 of 20; lane 30 of 30, 20 of 20; another draw (`--seed 2`): cluster 26 of 30, 20 of 20, lane 30 of 30, 19 of 20 | `signoff run --only mutants`, both levels and both draws, at commit 387fe37 |
 | coverage, lines / branches | 90% / 90% | lane 99.4% / 99.5%, cluster 99.8% / 99.6% | `signoff --only coverage`, at commit eddaf46 |
 | flat timing across the hierarchy | WNS 0, both modes and corners | func slow -143.0 ps, func fast hold -4.4 ps, shift fast hold -1.7 ps, shift slow pass | `make check-flat-timing` on lane run 15 and top run 11 |
 
@@ -136,21 +136,28 @@ bytes per 1,000 cycles, outside the rated condition.
 
 These were found by tests, probes or reading, and are not yet fixed.
 
-- Mutants that the sign-off bench does not catch. Cluster mutant 19 (the
-  reach SRAM enabled during a freeze) changes nothing at the ports and is
-  caught only by the bound freeze check of `make check-assertions`, in 5
-  of its 12 runs. Cluster mutant 90 (the sweep term of the register
-  window's write enable) is redundant, because the APB half refuses every
-  transfer during a sweep, and the sweep check holds that precondition.
-  Under another draw (`--seed 2`), cluster mutants 1 and 21 and lane
-  mutant 99 are caught only by the bound checks, cluster 11 cannot be
-  reached because table reads are always many cycles apart, cluster 15
-  gives an outcome that the interface sheet allows, and lane mutants 12,
-  92 (match output tree bits) and 93 (the input buffer's read slot reset)
-  have no test yet.
-- The bound checks of `tb/rxe_rtl_checks.sv` were each seen to fail on a
-  broken RTL copy made by hand; those copies are not among the inputs of
-  `make check-faults`.
+- Mutants that the sign-off bench does not catch, all of which change
+  nothing at the ports or cannot be reached. Cluster mutants 19 (the reach
+  SRAM enabled during a freeze), 1 and 21 of the second draw and lane
+  mutant 99 of the second draw are caught only by bound checks of `make
+  check-assertions` (mutant 19 in some runs only), which sign-off's mutant
+  count does not include; the interface sheet states the rule that each
+  check holds, and `make check-faults` breaks an RTL copy for each. Cluster
+  mutant 90 (the sweep term of the register window's write enable) is
+  redundant, because the APB half refuses every transfer during a sweep.
+  Cluster 11 of the second draw cannot be reached, because table reads are
+  always many cycles apart, and its equivalence proof is undecided in some
+  runs, so that draw's cluster figure can vary. Cluster 15 of the second
+  draw gives an outcome that the interface sheet allows, and a bound check
+  catches it.
+- The bench's one-edge core resets in test mode (`test=core_reset`) are
+  timed to the lane's context turns, so a pipeline change in the RTL would
+  make the dispatcher's own assertion fire there. Such a reset lets a
+  lane's credit and packet-done pulses from the cycle before it reach the
+  dispatcher just out of reset; the interface sheet gives no minimum reset
+  width in test mode, and a ninth beat into a context was not tested at
+  the ports. The tail position walk of `test=table_load` assumes 192
+  positions.
 - The bench's wait for a command to be ready reads STATUS bits 2 and 3,
   which the RTL always reads as zero (interface sheet, section 3), so it
   does not wait for a table access to end; the refusal with
