@@ -84,3 +84,78 @@ routed lane's views and the sign-off of the merged layout (LVS, DRC, IR
 drop on the new grid) had not been reached, when this record was written.
 Where the markers gather is the first thing to read from the router's
 report once the route ends.
+
+3. Where the markers gather
+===========================
+
+The step was started a third time on 7 threads, beside lane run 17's
+repair, with the router's marker report written after every pass
+(``-drc_report_iter_step 1``). It repeated the first three passes exactly
+(23,761, 7,179 and 6,172 markers) and had 3,165 markers at 60% of the
+fourth when the memory guard stopped it, 2 h 46 min in, as a full lane
+sign-off started beside it. The top has no routed database from run 13. The
+report after the second pass puts most markers in one patch of the band
+above the lanes, around the store's four SRAMs. The table counts them in
+25 um squares, by their lower-left corner.
+
+.. table:: Markers after the second pass, by 25 um square
+
+   ================== ======= ============================================
+   square (um)        markers place
+   ================== ======= ============================================
+   (250, 200)         1,293   between the banks, below the 256x256 SRAMs
+   (250, 175)         858     above lane 2's north edge
+   (250, 225)         776     between the banks
+   (225, 200)         714     bank 0's 256x32 SRAM and its logic
+   (200, 175)         440     above lanes 1 and 2
+   (200, 200)         434     west of bank 0
+   other squares      2,664   --
+   ================== ======= ============================================
+
+End-of-line keep-outs (3,031), metal spacing (1,610) and shorts (1,209)
+lead, on M2 (2,794), M3 (2,265) and M4 (1,438). The placed cell area in
+the same squares shows why: the store's logic is packed around its SRAMs
+at up to 69% of a square, while the band as a whole holds about 5% of
+cells. The placement density of 0.55 lets the placer pack the bank
+registers and the save word multiplexers, which the 288-bit words from four
+lanes pull towards the SRAM pins, as densely as the lane's logic.
+
+.. table:: Standard cell area by 25 um square, top run 13 at global route
+
+   ======== ====== ====== ====== ====== ====== ====== ======
+   y \\ x   150    175    200    225    250    275    300
+   ======== ====== ====== ====== ====== ====== ====== ======
+   225      15%    16%    14%    31%    69%    37%    0%
+   200      9%     43%    35%    50%    63%    18%    15%
+   175      5%     17%    18%    17%    21%    11%     4%
+   ======== ====== ====== ====== ====== ====== ====== ======
+
+4. Top run 14 at global route
+=============================
+
+Top run 14 (``build/cluster_run14``, 3 threads at low priority beside the
+lane's work) placed the same netlist on the same lane views with a density
+of 0.35, so that the store's logic spreads over more of the empty band.
+At global route the densest square holds 43% of cells in place of 69%, the
+cells are spread over the squares west of bank 0, and setup misses only on
+the store's bank 0 data clock gate enable, from a lane's restore request.
+
+.. table:: Top runs 13 and 14 at global route
+
+   ========================== ================== ==================
+   figure                     run 13 (0.55)      run 14 (0.35)
+   ========================== ================== ==================
+   setup WNS / TNS, slow      -4.5 / -6.0 ps     -43.2 / -56.1 ps
+   failing endpoints          4                  3
+   worst endpoint             bank 0 data gate   bank 0 data gate
+   next endpoint              -0.8 ps            +0.2 ps
+   hold WNS, fast             +19.7 ps           +15.8 ps
+   densest 25 um square       69%                43%
+   cells                      32,282             33,791
+   overflow                   0                  0
+   ========================== ================== ==================
+
+The gate enable step of commit cd1807c ran after run 14's tree, and the
+path was read again at global route at -43.2 ps; its slew there was not
+read. The route repair runs the same step on sign-off's parasitics. Run 14 was not routed in this build, so its
+detailed route time is not known. The flow now places the top at 0.35.

@@ -34,6 +34,7 @@ from global routing parasitics at global route.
    `lane_trial_3.rst`_    GDS           -75.3     -523.7    -4.8      --         --    6,100.6   40,230   59.0%
    `lane_route_8.rst`_    GDS           -20.6     -34.3     -36.9     0          0     6,359.1   42,893   60.2%
    `lane_route_9.rst`_    global route  -60.4     -344.3    +9.0      0          --    6,380.4   42,942   60.4%
+   `lane_route_10.rst`_   GDS           -32.2     -284.9    -1.0      0          0     6,380.5   42,943   60.4%
    ====================== ============= ========= ========= ========= ========== ===== ========= ======== ============
 
 The row ``lane_trial_1`` is the trial extraction of ``lane_route_1``'s
@@ -69,6 +70,7 @@ was placed afresh after an RTL change, so its overflow is that placement's.
 .. _lane_trial_3.rst: lane_trial_extraction_3.rst
 .. _lane_route_8.rst: lane_route_8.rst
 .. _lane_route_9.rst: lane_route_9.rst
+.. _lane_route_10.rst: lane_route_10.rst
 
 The cluster runs are given in the table below. Runs 1 to 6 rest on lane
 views from a placed lane with an ideal clock, and run 7 on views from the

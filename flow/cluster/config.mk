@@ -79,7 +79,11 @@ export PDN_TCL             = $(CLUSTER_DIR)/pdn.tcl
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-export PLACE_DENSITY          = 0.55
+# The band above the lanes holds about 5% of cells. At 0.55 the placer
+# packed the store's logic round its SRAMs at up to 69% of a 25 um square,
+# where most of the detailed router's markers gathered (top run 13); 0.35
+# took the densest square to 43% (top run 14)
+export PLACE_DENSITY          = 0.35
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export BUFFER_PORTS_ARGS      = -buffer_cell BUFx2_ASAP7_75t_L
