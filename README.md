@@ -18,63 +18,60 @@ signal pin on the north edge.
 ## Status
 
 The design is not signed off. Both levels are at full size. The latest
-lane sign-off figures are those of lane run 16 (`lane_route_8`), routed
-with no marker, which misses setup by 17.3 ps on 2 endpoints, hold by 36.5
-ps (5 endpoints in func mode, 459 in shift mode) and slew on 81 pins
-before any route repair, while routing, DRC, LVS, IR drop (0.40%),
-equivalence, the bench, coverage and mutants pass. Its gate-level
-simulation failed one case of `test=table_load`, which read two list rows
-that no table write had set; the case now writes both rows first, and the
-gate-level simulation of both netlists passes (`signoff run --only
-gatesim`, commit d90e96d). The latest top sign-off figures are those of
-top run 11 (`cluster_route_1`), which misses setup, hold, slew, clock
-slew, IR drop, one LVS short and three routing markers.
+lane sign-off is that of lane run 17 (`lane_route_10`), routed with no
+marker in 1 h 45 min on 12 threads and judged before its route repair. It
+misses setup by 34.3 ps on 31 lane-input endpoints, hold by 0.7 ps on 2
+endpoints and slew on 189 pins, while clocks, routing, DRC, LVS, IR drop
+(0.40%), power, equivalence, gate-level simulation, the bench, coverage and
+mutants pass. The route repair on sign-off's parasitics estimated +10.0 ps
+of setup and hold and no slew miss, but its detailed route costs as much as
+the lane's own route and stopped once on a pin-access error in its third
+pass; its second attempt had not ended at this commit. The latest top
+sign-off figures are those of top run 11 (`cluster_route_1`), which misses
+setup, hold, slew, clock slew, IR drop, one LVS short and three routing
+markers.
 
-Lane run 16 carries the RTL in which the staging clock gates open without
-the lane freeze, the lane input hold budget and slew and capacitance
-margins in every `repair_design`. Its detailed route took 3 h 34 min on a
-shared machine. At global route it read -87.4 ps of setup and -50.8 ps of
-hold, both led by its clock tree, whose staging register branches reached
-145 ps of clock slew on global-route wires. Four tree trials on its
-placement found the cause and a setting (a branch may take 90% of a
-region's sink clusters) that keeps every register clock pin under 60 ps at
-typical and cuts the register spread from 124 to 73 ps.
-
-Lane run 17 (`lane_route_9`) took that setting to global route. Its hold
-repair first refused the lane input registers, because its slow hold
-buffers (HB2 to HB4) exceed their setup slack; the flow now keeps those
-cells out of the lane's hold repairs, and the step run again reads -60.4
-ps of setup and +9.0 ps of hold. The worst path left is the lane freeze
-into a tail active-set clock gate enable. Run 17 is not routed.
+Lane run 17 carries the tree setting that lets a branch take 90% of a
+region's sink clusters, which passes sign-off's clock checks on routed
+wires, and the hold repair without the slow hold cells. Its worst path at
+global route, a tail active-set clock gate enable driven through 19 fF of
+wire, led to a step that buffers every slow gate enable at its driver
+(`flow/common/gate_enables.tcl`). The lane inputs now have the same 30 ps
+hold budget in shift mode as in functional mode, because the cluster drives
+them from the same registers in both.
 
 Top run 13 (`cluster_route_4`), on the fixed outline, the stage-free lane
-abstract, the grid sized from its current and the RTL with the replicated
-table select, reads -4.5 ps of setup on 4 endpoints and +19.7 ps of hold
-at global route with no overflow. Its detailed route had 6,172 markers
-after its third pass and had not ended when this README was written.
+abstract, the grid sized from its current and the replicated table select,
+has no routed database: its third detailed route was stopped by the memory
+guard in its fourth pass. The router's marker report puts most markers
+around the store's SRAMs, where the placer had packed the store's logic at
+up to 69% of the area. Top run 14 places the same netlist at a density of
+0.35 (densest square 43%) and reads -43.2 ps on one gate enable path and
++15.8 ps of hold at global route; it is not routed.
 
 Figures are from the commit that carries this README and the runs named,
 whose records are in `runs/`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| lane setup / hold, sign-off, all modes and corners | WNS 0 | -17.3 ps (2 endpoints, SS) / -36.5 ps (func 5 endpoints, shift 459, FF) | `signoff run`, lane run 16 before any route repair (`lane_route_8`); run 15: -17.8 ps / -4.2 ps |
-| lane signal / clock slew | 320 ps / 60 ps at typical | 374 ps (81 pins, SS) / 68.5 ps (8 of 9,596 register clock pins; run 15: 105.0 ps on 114) | `signoff run`, lane run 16 |
-| lane setup / hold at global route, fitted wire RC | (guide) | -87.4 ps / -50.8 ps, both led by the clock tree | lane run 16 (`lane_route_8`) |
-| lane setup / hold, routed, final report | (guide) | -20.6 ps (2 endpoints) / -36.9 ps | lane run 16 (`lane_route_8`) |
-| lane detailed route | no marker | 0, in 3 h 34 min on a shared machine (run 15: 2 h 17 min) | lane run 16, router and sign-off |
+| lane setup / hold, sign-off, all modes and corners | WNS 0 | -34.3 ps (31 endpoints, SS) / -0.7 ps (2 endpoints, FF) | `signoff run`, lane run 17 before its route repair (`lane_route_10`, commit 13f992d); run 16: -17.3 ps / -36.5 ps |
+| lane signal / clock slew | 320 ps / 60 ps at typical | 376 ps (189 pins, SS) / pass | `signoff run`, lane run 17 before its route repair; run 16: 81 pins, 68.5 ps on 8 clock pins |
+| lane setup / hold at global route, fitted wire RC | (guide) | -60.4 ps (clock gate enable) / +9.0 ps | lane run 17 (`lane_route_9`); run 16: -87.4 ps / -50.8 ps |
+| lane setup / hold, routed, final report | (guide) | -32.2 ps (26 endpoints) / -1.0 ps | lane run 17 (`lane_route_10`) |
+| lane detailed route | no marker | 0, in 1 h 45 min on 12 threads (run 16: 3 h 34 min on 8, shared) | lane run 17, router and sign-off |
 | lane register clock pins over 60 ps at typical, global-route wires | none | 15 with the builder's clusters, 0 with the 90% branch share | tree trials on lane run 16's placement (`lane_route_8`) |
-| lane DRC / LVS | limits of `signoff/` | pass / pass | `signoff run`, lane run 16 |
-| lane static IR drop | 0.6% (lane share of 2%) | 0.40% (2.8 mV) | `signoff run`, lane run 16 |
-| lane power, workload | (figure) | 29.4 mW | `signoff run`, lane run 16 |
-| lane outline | 21,035 to 21,141 um2 | 21,140.7 um2 (112.176 x 188.46 um) | `signoff run`, lane run 16 |
-| lane utilization, start / routed | 54% / (figure) | 55.8% (lane run 15) / 60.2% (lane run 16) | `make check-floorplan`, `signoff run` |
-| lane SLVT share | at most 32% | 7.6% | lane run 16 (final report) |
-| lane cells, routed | about 24,000 planned | 42,893 | lane run 16 |
+| lane DRC / LVS | limits of `signoff/` | pass / pass | `signoff run`, lane run 17 |
+| lane static IR drop | 0.6% (lane share of 2%) | 0.40% (2.79 mV) VDD, 0.36% VSS | `signoff run`, lane run 17 |
+| lane power, workload | (figure) | 29.41 mW | `signoff run`, lane run 17 |
+| lane outline | 21,035 to 21,141 um2 | 21,140.7 um2 (112.176 x 188.46 um) | `signoff run`, lane run 17 |
+| lane utilization, start / routed | 54% / (figure) | 55.8% (lane run 15) / 60.4% (lane run 17) | `make check-floorplan`, `signoff run` |
+| lane SLVT share | at most 32% | 7.3% | lane run 17 (final report) |
+| lane cells, routed | about 24,000 planned | 42,943 | lane run 17 |
 | top setup / hold, sign-off, all modes and corners | WNS 0 | -143.0 ps (200 endpoints, SS) / -11.1 ps (5 endpoints, FF) | `signoff run`, top run 11 on lane run 13's views |
 | top setup at global route, fitted wire RC | (guide) | -4.5 ps (4 endpoints), hold +19.7 ps | top run 13 (`cluster_route_4`) |
 | top signal / clock slew | 320 ps / 60 ps at typical | 546 ps (477 pins, SS) / 131.3 ps (85 pins) | `signoff run`, top run 11 |
-| top global-route overflow | 0 | 0 | top run 13 |
+| top global-route overflow | 0 | 0 | top runs 13 and 14 |
+| top setup at global route, density 0.35 | (guide) | -43.2 ps (3 endpoints, one gate enable), hold +15.8 ps | top run 14 (`cluster_route_4`, section 4) |
 | top detailed route | no marker | 0 in the router's count; 3 in sign-off's routing check | run `cluster_route_1` |
 | top DRC / LVS | limits of `signoff/` | 2 markers (M4.S.2, one spot) / 1 short (VSS into lane 3) | `signoff run`, top run 11 |
 | top power, workload | (figure) | 141.4 mW, lanes at 29.19 mW each | `signoff --only power,ir`, top run 11 |
@@ -238,14 +235,16 @@ time. `make signoff` rebuilds both levels from a clean checkout to GDS and
 runs the sign-off command at both levels and the own checks. It builds the
 lane to its clock tree, then routes the lane (8 threads) while the top is
 laid out on the lane's tree-stage views (6 threads), and finishes and
-repairs the top on the routed lane's views. It runs outside CI. A whole
-run has not been timed. The stages of lane run 16 and top run 13, run in
-that arrangement beside other jobs, took 36 minutes from synthesis to
-the lane's tree, 47 minutes for the lane's global route and 3 h 34 min
-for its detailed route, while the top took 57 minutes from the lane's
-views to its global route; with the lane's finish, views, route repair
-and the top's detailed route after it, the whole exceeds the 5 hours
-aimed at. `make
+repairs the top on the routed lane's views. Each level's route repair reads
+the parasitics of a `signoff run --only parasitics` on its routed database.
+It runs outside CI. A whole run has not been timed. The stages of lane run
+16 and top run 13, run in that arrangement beside other jobs, took 36
+minutes from synthesis to the lane's tree, 47 minutes for the lane's global
+route and 3 h 34 min for its detailed route, while the top took 57 minutes
+from the lane's views to its global route. Lane run 17's detailed route
+took 1 h 45 min on 12 threads, and its route repair's detailed route about
+as long as the route itself on 6, so with the top's detailed route the
+whole exceeds the 5 hours aimed at. `make
 lane-trial-update` applies the kit update's cell bans, wire capacitance and
 repair (`eco/kit_update/`) to a copy of the lane's latest database, and
 `make cluster-bumps` writes the modeled supply bumps that the top's IR drop
