@@ -131,3 +131,7 @@ check-faults-bound:
 	$(call assertion_faults,stage1,common/rxe_reset_sync.sv,ASSERT FAIL .* reset released with the pin seen high at 1)
 	$(call broken_copy,bridge_reset,cluster/rxe_apb_bridge_core.sv,'s/assign half_rst_n = core_rst_n_sync & apb_running;/assign half_rst_n = apb_running;/')
 	$(call assertion_faults,bridge_reset,cluster/rxe_apb_bridge_core.sv,ASSERT FAIL .* bridge core half not reset with the core)
+	$(call broken_copy,last_lane_copy,cluster/rxe_context_store.sv,'s/end else if (arbiter_take\[bank\]) begin/end else if (arbiter_take[bank] \&\& arbiter_save[bank]) begin/')
+	$(call assertion_faults,last_lane_copy,cluster/rxe_context_store.sv,ASSERT FAIL .* word group [0-3] copies differ)
+	$(call broken_copy,save_masked_next,cluster/rxe_context_store.sv,'s/save_grant_next | save_grant | save_grant_delayed;/save_grant_next | save_grant_delayed;/')
+	$(call assertion_faults,save_masked_next,cluster/rxe_context_store.sv,ASSERT FAIL .* save request of lane [0-3] is 1 against its terms)

@@ -352,6 +352,51 @@ module rxe_bridge_reset_check (
 endmodule
 
 // ============================================================================
+// Registered save requests and their copies
+// ============================================================================
+module rxe_save_request_check (
+  input logic                  core_clk,
+  input logic                  core_rst_n_sync,
+  input logic [3:0]            save_valid_q,
+  input logic [3:0]            save_kind_q,
+  input logic [3:0][8:0]       save_flow_q,
+  input logic [3:0]            save_masked,
+  input logic [1:0][3:0]       save_request,
+  input logic [1:0][3:0][3:0]  save_request_copy,
+  input logic [1:0][3:0][1:0]  last_lane_copy,
+  input logic [1:0][1:0]       last_lane
+);
+
+  logic armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n_sync) armed <= 1'b1;
+  end
+
+  // Every cycle after the first reset, in reset too
+  always_ff @(posedge core_clk) begin
+    if (armed) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          assert (save_request[bank][lane] == (save_valid_q[lane] && !save_kind_q[lane]
+                                               && save_flow_q[lane][0] == 1'(bank) && !save_masked[lane]))
+            else $error("bank %0d save request of lane %0d is %0d against its terms", bank, lane,
+                        save_request[bank][lane]);
+        end
+        for (int group = 0; group < 4; group++) begin
+          assert (save_request_copy[bank][group] == save_request[bank]
+                  && last_lane_copy[bank][group] == last_lane[bank])
+            else $error("bank %0d word group %0d copies differ (requests %b against %b, last lane %0d against %0d)",
+                        bank, group, save_request_copy[bank][group], save_request[bank],
+                        last_lane_copy[bank][group], last_lane[bank]);
+        end
+      end
+    end
+  end
+
+endmodule
+
+// ============================================================================
 // Bindings
 // ============================================================================
 bind rxe_lane_sram rxe_sram_freeze_check #(.ADDR_WIDTH(ADDR_WIDTH)) u_freeze_check (.*);
@@ -391,3 +436,17 @@ bind rxe_registers rxe_register_sweep_check u_register_sweep_check (.*);
 bind rxe_reset_sync rxe_reset_release_check u_reset_release_check (.*);
 
 bind rxe_apb_bridge_core rxe_bridge_reset_check u_bridge_reset_check (.*);
+
+bind rxe_context_store rxe_save_request_check u_save_request_check (
+  .core_clk         (core_clk),
+  .core_rst_n_sync  (core_rst_n_sync),
+  .save_valid_q     (save_valid_q),
+  .save_kind_q      (save_kind_q),
+  .save_flow_q      (save_flow_q),
+  .save_masked      (save_masked),
+  .save_request     (save_request),
+  .save_request_copy(save_request_copy),
+  .last_lane_copy   (last_lane_copy),
+  .last_lane        ({g_arbiter[1].u_arbiter.last_lane,
+                      g_arbiter[0].u_arbiter.last_lane})
+);

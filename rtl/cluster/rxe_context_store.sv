@@ -151,7 +151,6 @@ module rxe_context_store (
   logic [BANKS-1:0]         arbiter_take;
   logic [BANKS-1:0]         arbiter_save;
   logic [BANKS-1:0][1:0]    arbiter_lane;
-  logic [BANKS-1:0][1:0]    arbiter_save_lane;
 
   // Only one restore per cycle fits the shared bus. The bank refused at the
   // last conflict goes first at the next one.
@@ -163,10 +162,6 @@ module rxe_context_store (
                           || (flow_clear_valid && flow_clear_flow[0] == 1'(bank));
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_request
-      assign save_request[bank][lane] = save_valid_q[lane]
-                                     && !save_kind_q[lane]
-                                     && save_flow_q[lane][0] == 1'(bank)
-                                     && !save_masked[lane];
       assign restore_request[bank][lane] = restore_request_valid[lane]
                                         && restore_request_flow[lane][0] == 1'(bank)
                                         && !restore_masked[lane];
@@ -184,8 +179,7 @@ module rxe_context_store (
       .wants_restore  (wants_restore[bank]),
       .take_valid     (arbiter_take[bank]),
       .take_save      (arbiter_save[bank]),
-      .take_lane      (arbiter_lane[bank]),
-      .save_lane      (arbiter_save_lane[bank])
+      .take_lane      (arbiter_lane[bank])
     );
   end
 
@@ -266,6 +260,8 @@ module rxe_context_store (
   logic [BANKS-1:0][2:0] take_kind;
   logic [BANKS-1:0][1:0] take_lane;
   logic [BANKS-1:0][WORD_GROUPS-1:0][1:0] word_lane;
+  logic [BANKS-1:0][WORD_GROUPS-1:0][3:0] save_request_copy;
+  logic [BANKS-1:0][WORD_GROUPS-1:0][1:0] last_lane_copy;
   logic [3:0][7:0]       save_row;
   logic [3:0][7:0]       restore_request_row;
 
@@ -273,6 +269,17 @@ module rxe_context_store (
     assign save_row[lane]            = save_flow_q[lane][8:1];
     assign restore_request_row[lane] = restore_request_flow[lane][8:1];
   end
+
+  // First lane with a save request after the last lane served, as the bank
+  // arbiter picks it, and the last lane for none
+  function automatic logic [1:0] first_save_lane(input logic [3:0] request, input logic [1:0] last);
+    first_save_lane = last;
+    for (int step = LANES; step >= 1; step--) begin
+      if (request[last + 2'(step)]) begin
+        first_save_lane = last + 2'(step);
+      end
+    end
+  endfunction
 
   // Lowest lane of a mask, lane 0 for none, as a table read picks it
   function automatic logic [1:0] lowest_lane(input logic [3:0] mask);
@@ -303,13 +310,14 @@ module rxe_context_store (
                           && (table_take_kind == ACCESS_FLOW_WRITE || table_take_kind == ACCESS_READBACK);
 
     // Each group of the word multiplexer takes the table's lane from its own
-    // copies of the lane mask and of table_active
+    // copies of the lane mask and of table_active, and the save lane from its
+    // own copies of the save requests and of the arbiter's last lane
     for (genvar group = 0; group < WORD_GROUPS; group++) begin : g_word_group
       localparam int COPY = WORD_GROUPS * bank + group;
 
       assign word_lane[bank][group] = table_active_copy[COPY]
                                     ? lowest_lane(table_lane_mask_copy[COPY])
-                                    : arbiter_save_lane[bank];
+                                    : first_save_lane(save_request_copy[bank][group], last_lane_copy[bank][group]);
     end
 
     rxe_store_bank #(
@@ -354,6 +362,25 @@ module rxe_context_store (
   // ==========================================================================
   // Grant registers
   // ==========================================================================
+  logic [3:0] save_grant_next;
+  logic [3:0] restore_grant_next;
+
+  always_comb begin
+    save_grant_next    = '0;
+    restore_grant_next = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (arbiter_take[bank] && arbiter_save[bank]) begin
+        save_grant_next[arbiter_lane[bank]] = 1'b1;
+      end
+      if (arbiter_take[bank] && !arbiter_save[bank]) begin
+        restore_grant_next[arbiter_lane[bank]] = 1'b1;
+      end
+    end
+    if (table_take && table_take_kind == ACCESS_READBACK) begin
+      save_grant_next[table_take_lane] = 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n_sync) begin
       save_grant            <= '0;
@@ -362,22 +389,62 @@ module rxe_context_store (
       save_grant_late       <= '0;
       restore_grant_delayed <= '0;
     end else begin
-      save_grant            <= '0;
-      restore_request_grant <= '0;
-      for (int bank = 0; bank < BANKS; bank++) begin
-        if (arbiter_take[bank] && arbiter_save[bank]) begin
-          save_grant[arbiter_lane[bank]] <= 1'b1;
-        end
-        if (arbiter_take[bank] && !arbiter_save[bank]) begin
-          restore_request_grant[arbiter_lane[bank]] <= 1'b1;
-        end
-      end
-      if (table_take && table_take_kind == ACCESS_READBACK) begin
-        save_grant[table_take_lane] <= 1'b1;
-      end
+      save_grant            <= save_grant_next;
+      restore_request_grant <= restore_grant_next;
       save_grant_delayed    <= save_grant;
       save_grant_late       <= save_grant_delayed;
       restore_grant_delayed <= restore_request_grant;
+    end
+  end
+
+  // ==========================================================================
+  // Save request registers
+  // ==========================================================================
+  // save_grant sits at the lanes' ports, so the requests are registered from
+  // the next state of their terms and hold exactly the value of
+  // save_valid_q && !save_kind_q && the flow's bank && !save_masked. Each
+  // word multiplexer group has its own copy, and its own copy of the
+  // arbiter's last lane, to form its select beside its 72 bits.
+  logic [3:0] save_masked_next;
+
+  assign save_masked_next = save_grant_next | save_grant | save_grant_delayed;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_save_request
+    logic [3:0] request_next;
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      assign request_next[lane] = save_valid[lane]
+                               && !save_kind[lane]
+                               && save_flow[lane][0] == 1'(bank)
+                               && !save_masked_next[lane];
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n_sync) begin
+        save_request[bank] <= '0;
+      end else begin
+        save_request[bank] <= request_next;
+      end
+    end
+
+    for (genvar group = 0; group < WORD_GROUPS; group++) begin : g_copy
+      (* keep *)
+      always_ff @(posedge core_clk) begin
+        if (!core_rst_n_sync) begin
+          save_request_copy[bank][group] <= '0;
+        end else begin
+          save_request_copy[bank][group] <= request_next;
+        end
+      end
+
+      (* keep *)
+      always_ff @(posedge core_clk) begin
+        if (!core_rst_n_sync) begin
+          last_lane_copy[bank][group] <= '0;
+        end else if (arbiter_take[bank]) begin
+          last_lane_copy[bank][group] <= arbiter_lane[bank];
+        end
+      end
     end
   end
 

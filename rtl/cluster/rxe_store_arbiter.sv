@@ -13,8 +13,7 @@ module rxe_store_arbiter (
   output logic       wants_restore,
   output logic       take_valid,
   output logic       take_save,
-  output logic [1:0] take_lane,
-  output logic [1:0] save_lane
+  output logic [1:0] take_lane
 );
 
   localparam int LANES = 4;
@@ -25,6 +24,7 @@ module rxe_store_arbiter (
   logic       first_save;
   logic [1:0] first_lane;
   logic       save_found;
+  logic [1:0] save_lane;
 
   // ==========================================================================
   // Port order
@@ -55,8 +55,8 @@ module rxe_store_arbiter (
   // Take decision
   // ==========================================================================
   // A bank refused the restore bus falls back to its first save, if any. A
-  // taken save is therefore always the first save in order, so save_lane
-  // alone can steer the save word multiplexer.
+  // taken save is therefore always the first save in order, which the save
+  // word multiplexer forms from its own copies of the requests.
   assign wants_restore = !hold && first_found && !first_save;
 
   always_comb begin
