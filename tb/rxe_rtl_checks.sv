@@ -352,7 +352,7 @@ module rxe_bridge_reset_check (
 endmodule
 
 // ============================================================================
-// Registered save requests and their copies
+// Registered save requests and word multiplexer selects
 // ============================================================================
 module rxe_save_request_check (
   input logic                  core_clk,
@@ -362,9 +362,10 @@ module rxe_save_request_check (
   input logic [3:0][8:0]       save_flow_q,
   input logic [3:0]            save_masked,
   input logic [1:0][3:0]       save_request,
-  input logic [1:0][3:0][3:0]  save_request_copy,
-  input logic [1:0][3:0][1:0]  last_lane_copy,
-  input logic [1:0][1:0]       last_lane
+  input logic [1:0][3:0][1:0]  save_lane_copy,
+  input logic [1:0][1:0]       last_lane,
+  input logic [3:0]            table_request_lane_mask,
+  input logic [7:0][1:0]       table_lane_copy
 );
 
   logic armed = 1'b0;
@@ -372,6 +373,21 @@ module rxe_save_request_check (
   always_ff @(posedge core_clk) begin
     if (!core_rst_n_sync) armed <= 1'b1;
   end
+
+  // The arbiter's order, from the lane after the last served
+  function automatic logic [1:0] arbiter_save_lane(input logic [3:0] request, input logic [1:0] last);
+    arbiter_save_lane = last;
+    for (int step = 4; step >= 1; step--) begin
+      if (request[last + 2'(step)]) arbiter_save_lane = last + 2'(step);
+    end
+  endfunction
+
+  function automatic logic [1:0] lowest(input logic [3:0] mask);
+    lowest = 2'd0;
+    for (int lane = 3; lane >= 0; lane--) begin
+      if (mask[lane]) lowest = 2'(lane);
+    end
+  endfunction
 
   // Every cycle after the first reset, in reset too
   always_ff @(posedge core_clk) begin
@@ -384,12 +400,15 @@ module rxe_save_request_check (
                         save_request[bank][lane]);
         end
         for (int group = 0; group < 4; group++) begin
-          assert (save_request_copy[bank][group] == save_request[bank]
-                  && last_lane_copy[bank][group] == last_lane[bank])
-            else $error("bank %0d word group %0d copies differ (requests %b against %b, last lane %0d against %0d)",
-                        bank, group, save_request_copy[bank][group], save_request[bank],
-                        last_lane_copy[bank][group], last_lane[bank]);
+          assert (save_lane_copy[bank][group] == arbiter_save_lane(save_request[bank], last_lane[bank]))
+            else $error("bank %0d word group %0d save lane %0d against the arbiter's %0d", bank, group,
+                        save_lane_copy[bank][group], arbiter_save_lane(save_request[bank], last_lane[bank]));
         end
+      end
+      for (int copy = 0; copy < 8; copy++) begin
+        assert (table_lane_copy[copy] == lowest(table_request_lane_mask))
+          else $error("table lane copy %0d is %0d for mask %b", copy, table_lane_copy[copy],
+                      table_request_lane_mask);
       end
     end
   end
@@ -438,15 +457,16 @@ bind rxe_reset_sync rxe_reset_release_check u_reset_release_check (.*);
 bind rxe_apb_bridge_core rxe_bridge_reset_check u_bridge_reset_check (.*);
 
 bind rxe_context_store rxe_save_request_check u_save_request_check (
-  .core_clk         (core_clk),
-  .core_rst_n_sync  (core_rst_n_sync),
-  .save_valid_q     (save_valid_q),
-  .save_kind_q      (save_kind_q),
-  .save_flow_q      (save_flow_q),
-  .save_masked      (save_masked),
-  .save_request     (save_request),
-  .save_request_copy(save_request_copy),
-  .last_lane_copy   (last_lane_copy),
-  .last_lane        ({g_arbiter[1].u_arbiter.last_lane,
-                      g_arbiter[0].u_arbiter.last_lane})
+  .core_clk               (core_clk),
+  .core_rst_n_sync        (core_rst_n_sync),
+  .save_valid_q           (save_valid_q),
+  .save_kind_q            (save_kind_q),
+  .save_flow_q            (save_flow_q),
+  .save_masked            (save_masked),
+  .save_request           (save_request),
+  .save_lane_copy         (save_lane_copy),
+  .last_lane              ({g_arbiter[1].u_arbiter.last_lane,
+                            g_arbiter[0].u_arbiter.last_lane}),
+  .table_request_lane_mask(table_request_lane_mask),
+  .table_lane_copy        (table_lane_copy)
 );

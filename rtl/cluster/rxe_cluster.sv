@@ -138,7 +138,7 @@ module rxe_cluster (
   logic [2:0]   table_request_target;
   logic [8:0]   table_request_index;
   logic [3:0]   table_request_lane_mask;
-  logic [7:0][3:0] table_lane_mask_copy;
+  logic [7:0][1:0] table_lane_copy;
   logic [287:0] table_request_data;
   logic         table_done;
   logic [287:0] table_read_data;
@@ -168,7 +168,7 @@ module rxe_cluster (
     .table_request_target   (table_request_target),
     .table_request_index    (table_request_index),
     .table_request_lane_mask(table_request_lane_mask),
-    .table_lane_mask_copy   (table_lane_mask_copy),
+    .table_lane_copy        (table_lane_copy),
     .table_request_data     (table_request_data),
     .table_done             (table_done),
     .table_read_data        (table_read_data),
@@ -311,7 +311,7 @@ module rxe_cluster (
     .table_request_target   (table_request_target),
     .table_request_index    (table_request_index),
     .table_request_lane_mask(table_request_lane_mask),
-    .table_lane_mask_copy   (table_lane_mask_copy),
+    .table_lane_copy        (table_lane_copy),
     .table_request_data     (table_request_data),
     .table_done             (table_done),
     .table_read_data        (table_read_data)

@@ -54,7 +54,7 @@ module rxe_context_store (
   input  logic [2:0]           table_request_target,
   input  logic [8:0]           table_request_index,
   input  logic [3:0]           table_request_lane_mask,
-  input  logic [7:0][3:0]      table_lane_mask_copy,
+  input  logic [7:0][1:0]      table_lane_copy,
   input  logic [287:0]         table_request_data,
   output logic                 table_done,
   output logic [287:0]         table_read_data
@@ -151,6 +151,7 @@ module rxe_context_store (
   logic [BANKS-1:0]         arbiter_take;
   logic [BANKS-1:0]         arbiter_save;
   logic [BANKS-1:0][1:0]    arbiter_lane;
+  logic [BANKS-1:0][1:0]    arbiter_last_lane_next;
 
   // Only one restore per cycle fits the shared bus. The bank refused at the
   // last conflict goes first at the next one.
@@ -179,7 +180,8 @@ module rxe_context_store (
       .wants_restore  (wants_restore[bank]),
       .take_valid     (arbiter_take[bank]),
       .take_save      (arbiter_save[bank]),
-      .take_lane      (arbiter_lane[bank])
+      .take_lane      (arbiter_lane[bank]),
+      .last_lane_next (arbiter_last_lane_next[bank])
     );
   end
 
@@ -260,8 +262,7 @@ module rxe_context_store (
   logic [BANKS-1:0][2:0] take_kind;
   logic [BANKS-1:0][1:0] take_lane;
   logic [BANKS-1:0][WORD_GROUPS-1:0][1:0] word_lane;
-  logic [BANKS-1:0][WORD_GROUPS-1:0][3:0] save_request_copy;
-  logic [BANKS-1:0][WORD_GROUPS-1:0][1:0] last_lane_copy;
+  logic [BANKS-1:0][WORD_GROUPS-1:0][1:0] save_lane_copy;
   logic [3:0][7:0]       save_row;
   logic [3:0][7:0]       restore_request_row;
 
@@ -277,16 +278,6 @@ module rxe_context_store (
     for (int step = LANES; step >= 1; step--) begin
       if (request[last + 2'(step)]) begin
         first_save_lane = last + 2'(step);
-      end
-    end
-  endfunction
-
-  // Lowest lane of a mask, lane 0 for none, as a table read picks it
-  function automatic logic [1:0] lowest_lane(input logic [3:0] mask);
-    lowest_lane = 2'd0;
-    for (int lane = 3; lane >= 0; lane--) begin
-      if (mask[lane]) begin
-        lowest_lane = 2'(lane);
       end
     end
   endfunction
@@ -309,15 +300,14 @@ module rxe_context_store (
                           && table_take_bank == 1'(bank)
                           && (table_take_kind == ACCESS_FLOW_WRITE || table_take_kind == ACCESS_READBACK);
 
-    // Each group of the word multiplexer takes the table's lane from its own
-    // copies of the lane mask and of table_active, and the save lane from its
-    // own copies of the save requests and of the arbiter's last lane
+    // Each group of the word multiplexer takes its lane from its own copies
+    // of table_active, of the table's lane and of the save lane
     for (genvar group = 0; group < WORD_GROUPS; group++) begin : g_word_group
       localparam int COPY = WORD_GROUPS * bank + group;
 
       assign word_lane[bank][group] = table_active_copy[COPY]
-                                    ? lowest_lane(table_lane_mask_copy[COPY])
-                                    : first_save_lane(save_request_copy[bank][group], last_lane_copy[bank][group]);
+                                    ? table_lane_copy[COPY]
+                                    : save_lane_copy[bank][group];
     end
 
     rxe_store_bank #(
@@ -398,13 +388,11 @@ module rxe_context_store (
   end
 
   // ==========================================================================
-  // Save request registers
+  // Registered save requests and save lanes
   // ==========================================================================
-  // save_grant sits at the lanes' ports, so the requests are registered from
-  // the next state of their terms and hold exactly the value of
-  // save_valid_q && !save_kind_q && the flow's bank && !save_masked. Each
-  // word multiplexer group has its own copy, and its own copy of the
-  // arbiter's last lane, to form its select beside its 72 bits.
+  // save_grant goes to the lanes' ports, so the arbiters read requests
+  // registered from the next state of their terms, which hold exactly
+  // save_valid_q && !save_kind_q && the flow's bank && !save_masked.
   logic [3:0] save_masked_next;
 
   assign save_masked_next = save_grant_next | save_grant | save_grant_delayed;
@@ -427,22 +415,15 @@ module rxe_context_store (
       end
     end
 
+    // The save lane that the arbiter shows in the next cycle, one copy for
+    // each word multiplexer group, placed with its 72 bits
     for (genvar group = 0; group < WORD_GROUPS; group++) begin : g_copy
       (* keep *)
       always_ff @(posedge core_clk) begin
         if (!core_rst_n_sync) begin
-          save_request_copy[bank][group] <= '0;
+          save_lane_copy[bank][group] <= '0;
         end else begin
-          save_request_copy[bank][group] <= request_next;
-        end
-      end
-
-      (* keep *)
-      always_ff @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
-          last_lane_copy[bank][group] <= '0;
-        end else if (arbiter_take[bank]) begin
-          last_lane_copy[bank][group] <= arbiter_lane[bank];
+          save_lane_copy[bank][group] <= first_save_lane(request_next, arbiter_last_lane_next[bank]);
         end
       end
     end

@@ -24,7 +24,7 @@ module rxe_registers (
   output logic [2:0]          table_request_target,
   output logic [8:0]          table_request_index,
   output logic [3:0]          table_request_lane_mask,
-  output logic [7:0][3:0]     table_lane_mask_copy,
+  output logic [7:0][1:0]     table_lane_copy,
   output logic [287:0]        table_request_data,
 
   // Status and events from the cluster
@@ -330,16 +330,26 @@ module rxe_registers (
     end
   end
 
-  // Copies of the lane mask for the eight word multiplexer groups of the
-  // store banks. Each is placed with its group, so the mask reaches the
-  // 576 multiplexer bits without a long buffer tree.
-  for (genvar copy = 0; copy < 8; copy++) begin : g_mask_copy
+  // Copies of the mask's lowest lane, which a table read picks, for the
+  // eight word multiplexer groups of the store banks. Each is placed with
+  // its group, so the lane reaches the 576 multiplexer bits without a long
+  // buffer tree.
+  function automatic logic [1:0] lowest_lane(input logic [3:0] mask);
+    lowest_lane = 2'd0;
+    for (int lane = 3; lane >= 0; lane--) begin
+      if (mask[lane]) begin
+        lowest_lane = 2'(lane);
+      end
+    end
+  endfunction
+
+  for (genvar copy = 0; copy < 8; copy++) begin : g_lane_copy
     (* keep *)
     always_ff @(posedge core_clk) begin
       if (!core_rst_n_sync) begin
-        table_lane_mask_copy[copy] <= '0;
+        table_lane_copy[copy] <= '0;
       end else if (write_accepted && offset == TABLE_ADDR) begin
-        table_lane_mask_copy[copy] <= register_write_data[15:12];
+        table_lane_copy[copy] <= lowest_lane(register_write_data[15:12]);
       end
     end
   end

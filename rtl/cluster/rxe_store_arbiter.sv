@@ -13,7 +13,8 @@ module rxe_store_arbiter (
   output logic       wants_restore,
   output logic       take_valid,
   output logic       take_save,
-  output logic [1:0] take_lane
+  output logic [1:0] take_lane,
+  output logic [1:0] last_lane_next
 );
 
   localparam int LANES = 4;
@@ -56,7 +57,7 @@ module rxe_store_arbiter (
   // ==========================================================================
   // A bank refused the restore bus falls back to its first save, if any. A
   // taken save is therefore always the first save in order, which the save
-  // word multiplexer forms from its own copies of the requests.
+  // word multiplexer takes from its copies of the next save lane.
   assign wants_restore = !hold && first_found && !first_save;
 
   always_comb begin
@@ -75,11 +76,13 @@ module rxe_store_arbiter (
     end
   end
 
+  assign last_lane_next = take_valid ? take_lane : last_lane;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n_sync) begin
       last_lane <= '0;
-    end else if (take_valid) begin
-      last_lane <= take_lane;
+    end else begin
+      last_lane <= last_lane_next;
     end
   end
 
