@@ -132,7 +132,7 @@ check-faults-bound:
 	$(call broken_copy,bridge_reset,cluster/rxe_apb_bridge_core.sv,'s/assign half_rst_n = core_rst_n_sync & apb_running;/assign half_rst_n = apb_running;/')
 	$(call assertion_faults,bridge_reset,cluster/rxe_apb_bridge_core.sv,ASSERT FAIL .* bridge core half not reset with the core)
 	$(call broken_copy,save_lane_copy,cluster/rxe_context_store.sv,'s/first_save_lane(request_next, /first_save_lane(save_request[bank], /')
-	$(call assertion_faults,save_lane_copy,cluster/rxe_context_store.sv,ASSERT FAIL .* word group [0-3] save lane [0-3] against the arbiter)
+	$(call assertion_faults,save_lane_copy,cluster/rxe_context_store.sv,ASSERT FAIL .* word group pair [01] save lane [0-3] against the arbiter)
 	$(call broken_copy,save_masked_next,cluster/rxe_context_store.sv,'s/save_grant_next | save_grant | save_grant_delayed;/save_grant_next | save_grant_delayed;/')
 	$(call assertion_faults,save_masked_next,cluster/rxe_context_store.sv,ASSERT FAIL .* save request of lane [0-3] is 1 against its terms)
 	$(call broken_copy,table_lane_copy,cluster/rxe_registers.sv,'s/<= lowest_lane(register_write_data\[15:12\]);/<= register_write_data[13:12];/')

@@ -362,7 +362,7 @@ module rxe_save_request_check (
   input logic [3:0][8:0]       save_flow_q,
   input logic [3:0]            save_masked,
   input logic [1:0][3:0]       save_request,
-  input logic [1:0][3:0][1:0]  save_lane_copy,
+  input logic [1:0][1:0][1:0]  save_lane_copy,
   input logic [1:0][1:0]       last_lane,
   input logic [3:0]            table_request_lane_mask,
   input logic [7:0][1:0]       table_lane_copy
@@ -399,10 +399,10 @@ module rxe_save_request_check (
             else $error("bank %0d save request of lane %0d is %0d against its terms", bank, lane,
                         save_request[bank][lane]);
         end
-        for (int group = 0; group < 4; group++) begin
-          assert (save_lane_copy[bank][group] == arbiter_save_lane(save_request[bank], last_lane[bank]))
-            else $error("bank %0d word group %0d save lane %0d against the arbiter's %0d", bank, group,
-                        save_lane_copy[bank][group], arbiter_save_lane(save_request[bank], last_lane[bank]));
+        for (int pair = 0; pair < 2; pair++) begin
+          assert (save_lane_copy[bank][pair] == arbiter_save_lane(save_request[bank], last_lane[bank]))
+            else $error("bank %0d word group pair %0d save lane %0d against the arbiter's %0d", bank, pair,
+                        save_lane_copy[bank][pair], arbiter_save_lane(save_request[bank], last_lane[bank]));
         end
       end
       for (int copy = 0; copy < 8; copy++) begin

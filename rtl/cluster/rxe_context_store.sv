@@ -262,7 +262,7 @@ module rxe_context_store (
   logic [BANKS-1:0][2:0] take_kind;
   logic [BANKS-1:0][1:0] take_lane;
   logic [BANKS-1:0][WORD_GROUPS-1:0][1:0] word_lane;
-  logic [BANKS-1:0][WORD_GROUPS-1:0][1:0] save_lane_copy;
+  logic [BANKS-1:0][WORD_GROUPS/2-1:0][1:0] save_lane_copy;
   logic [3:0][7:0]       save_row;
   logic [3:0][7:0]       restore_request_row;
 
@@ -307,7 +307,7 @@ module rxe_context_store (
 
       assign word_lane[bank][group] = table_active_copy[COPY]
                                     ? table_lane_copy[COPY]
-                                    : save_lane_copy[bank][group];
+                                    : save_lane_copy[bank][group / 2];
     end
 
     rxe_store_bank #(
@@ -416,14 +416,15 @@ module rxe_context_store (
     end
 
     // The save lane that the arbiter shows in the next cycle, one copy for
-    // each word multiplexer group, placed with its 72 bits
-    for (genvar group = 0; group < WORD_GROUPS; group++) begin : g_copy
+    // each two word multiplexer groups, placed with their 144 bits. A copy
+    // for each group would take the top's core scan chains over 1,000 flops.
+    for (genvar pair = 0; pair < WORD_GROUPS / 2; pair++) begin : g_copy
       (* keep *)
       always_ff @(posedge core_clk) begin
         if (!core_rst_n_sync) begin
-          save_lane_copy[bank][group] <= '0;
+          save_lane_copy[bank][pair] <= '0;
         end else begin
-          save_lane_copy[bank][group] <= first_save_lane(request_next, arbiter_last_lane_next[bank]);
+          save_lane_copy[bank][pair] <= first_save_lane(request_next, arbiter_last_lane_next[bank]);
         end
       end
     end
