@@ -95,6 +95,36 @@ if {[env_var_exists_and_non_empty REPAIR_SETUP_SEQUENCE]} {
   # whose slow-corner delay exceeds the endpoint's setup slack (lane_route_9)
   set_dont_use {HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$moves
+
+  # repair_timing leaves some hold misses (RSZ-0064) where a buffer on the
+  # driver would cost setup at the net's other loads, such as the
+  # dispatcher's beat registers, which feed all four lanes (top run 16).
+  # Each such endpoint gets a delay cell at its own pin in a round, while
+  # its setup slack stays above 100 ps. HOLD_LEFTOVER_MARGIN (ps) turns
+  # this on.
+  if {[env_var_exists_and_non_empty HOLD_LEFTOVER_MARGIN]} {
+    set leftover_margin $::env(HOLD_LEFTOVER_MARGIN)
+    for {set round 1} {$round <= 4} {incr round} {
+      set short {}
+      foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $leftover_margin \
+                          -group_path_count 10000 -endpoint_path_count 1] {
+        lappend short [get_full_name [$path_end pin]]
+      }
+      set inserted 0
+      foreach name [lsort -unique $short] {
+        set pin [get_pins $name]
+        if {[get_property $pin slack_max] < 100} {
+          continue
+        }
+        insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin -buffer_name hold_leftover
+        incr inserted
+      }
+      puts "eco: hold leftovers, round $round, $inserted delay cells on [llength [lsort -unique $short]] endpoints"
+      if {!$inserted} {
+        break
+      }
+    }
+  }
 }
 
 # Every cell that keeps its site and width is locked, so that only new and

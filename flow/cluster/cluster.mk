@@ -175,7 +175,7 @@ CLUSTER_REPAIR_SPEF_DIR ?=
 cluster-route-repair:
 	cp $(CLUSTER_RESULTS)/5_route.odb $(CLUSTER_RESULTS)/5_route.pre_repair.odb
 	$(CLUSTER_ORFS) run RUN_SCRIPT=$(CLUSTER_ROOT)/eco/route_repair/route_repair.tcl \
-	  RUN_LOG_NAME_STEM=5_5_route_repair REPAIR_SPEF_DIR=$(CLUSTER_REPAIR_SPEF_DIR)
+	  RUN_LOG_NAME_STEM=5_5_route_repair REPAIR_SPEF_DIR=$(CLUSTER_REPAIR_SPEF_DIR) HOLD_LEFTOVER_MARGIN=10
 	rm -f $(ROUTE_APPLY_ACCESS_NETS)
 	done=0; \
 	for attempt in 1 2 3; do \
