@@ -362,10 +362,11 @@ module rxe_save_request_check (
   input logic [3:0][8:0]       save_flow_q,
   input logic [3:0]            save_masked,
   input logic [1:0][3:0]       save_request,
-  input logic [1:0][1:0][1:0]  save_lane_copy,
+  input logic [1:0][3:0]       save_request_copy,
+  input logic [1:0][1:0]       last_lane_copy,
   input logic [1:0][1:0]       last_lane,
   input logic [3:0]            table_request_lane_mask,
-  input logic [7:0][1:0]       table_lane_copy
+  input logic [3:0][1:0]       table_lane_copy
 );
 
   logic armed = 1'b0;
@@ -373,14 +374,6 @@ module rxe_save_request_check (
   always_ff @(posedge core_clk) begin
     if (!core_rst_n_sync) armed <= 1'b1;
   end
-
-  // The arbiter's order, from the lane after the last served
-  function automatic logic [1:0] arbiter_save_lane(input logic [3:0] request, input logic [1:0] last);
-    arbiter_save_lane = last;
-    for (int step = 4; step >= 1; step--) begin
-      if (request[last + 2'(step)]) arbiter_save_lane = last + 2'(step);
-    end
-  endfunction
 
   function automatic logic [1:0] lowest(input logic [3:0] mask);
     lowest = 2'd0;
@@ -399,13 +392,11 @@ module rxe_save_request_check (
             else $error("bank %0d save request of lane %0d is %0d against its terms", bank, lane,
                         save_request[bank][lane]);
         end
-        for (int pair = 0; pair < 2; pair++) begin
-          assert (save_lane_copy[bank][pair] == arbiter_save_lane(save_request[bank], last_lane[bank]))
-            else $error("bank %0d word group pair %0d save lane %0d against the arbiter's %0d", bank, pair,
-                        save_lane_copy[bank][pair], arbiter_save_lane(save_request[bank], last_lane[bank]));
-        end
+        assert (save_request_copy[bank] == save_request[bank] && last_lane_copy[bank] == last_lane[bank])
+          else $error("bank %0d copies differ (requests %b against %b, last lane %0d against %0d)", bank,
+                      save_request_copy[bank], save_request[bank], last_lane_copy[bank], last_lane[bank]);
       end
-      for (int copy = 0; copy < 8; copy++) begin
+      for (int copy = 0; copy < 4; copy++) begin
         assert (table_lane_copy[copy] == lowest(table_request_lane_mask))
           else $error("table lane copy %0d is %0d for mask %b", copy, table_lane_copy[copy],
                       table_request_lane_mask);
@@ -464,7 +455,8 @@ bind rxe_context_store rxe_save_request_check u_save_request_check (
   .save_flow_q            (save_flow_q),
   .save_masked            (save_masked),
   .save_request           (save_request),
-  .save_lane_copy         (save_lane_copy),
+  .save_request_copy      (save_request_copy),
+  .last_lane_copy         (last_lane_copy),
   .last_lane              ({g_arbiter[1].u_arbiter.last_lane,
                             g_arbiter[0].u_arbiter.last_lane}),
   .table_request_lane_mask(table_request_lane_mask),

@@ -138,7 +138,7 @@ module rxe_cluster (
   logic [2:0]   table_request_target;
   logic [8:0]   table_request_index;
   logic [3:0]   table_request_lane_mask;
-  logic [7:0][1:0] table_lane_copy;
+  logic [3:0][1:0] table_lane_copy;
   logic [287:0] table_request_data;
   logic         table_done;
   logic [287:0] table_read_data;

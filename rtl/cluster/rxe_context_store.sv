@@ -54,7 +54,7 @@ module rxe_context_store (
   input  logic [2:0]           table_request_target,
   input  logic [8:0]           table_request_index,
   input  logic [3:0]           table_request_lane_mask,
-  input  logic [7:0][1:0]      table_lane_copy,
+  input  logic [3:0][1:0]      table_lane_copy,
   input  logic [287:0]         table_request_data,
   output logic                 table_done,
   output logic [287:0]         table_read_data
@@ -151,6 +151,7 @@ module rxe_context_store (
   logic [BANKS-1:0]         arbiter_take;
   logic [BANKS-1:0]         arbiter_save;
   logic [BANKS-1:0][1:0]    arbiter_lane;
+  logic [BANKS-1:0][1:0]    arbiter_last_lane;
   logic [BANKS-1:0][1:0]    arbiter_last_lane_next;
 
   // Only one restore per cycle fits the shared bus. The bank refused at the
@@ -181,6 +182,7 @@ module rxe_context_store (
       .take_valid     (arbiter_take[bank]),
       .take_save      (arbiter_save[bank]),
       .take_lane      (arbiter_lane[bank]),
+      .last_lane      (arbiter_last_lane[bank]),
       .last_lane_next (arbiter_last_lane_next[bank])
     );
   end
@@ -204,7 +206,7 @@ module rxe_context_store (
   logic         table_take_bank;
   logic [2:0]   table_take_kind;
   logic [1:0]   table_take_lane;
-  logic [7:0]   table_active_copy;
+  logic [3:0]   table_active_copy;
   logic [287:0] return_word;
 
   logic [BANKS-1:0]          access_valid;
@@ -262,7 +264,9 @@ module rxe_context_store (
   logic [BANKS-1:0][2:0] take_kind;
   logic [BANKS-1:0][1:0] take_lane;
   logic [BANKS-1:0][WORD_GROUPS-1:0][1:0] word_lane;
-  logic [BANKS-1:0][WORD_GROUPS/2-1:0][1:0] save_lane_copy;
+  logic [BANKS-1:0][3:0]                    save_request_copy;
+  logic [BANKS-1:0][1:0]                    last_lane_copy;
+  logic [BANKS-1:0][WORD_GROUPS/2-1:0][1:0] save_lane;
   logic [3:0][7:0]       save_row;
   logic [3:0][7:0]       restore_request_row;
 
@@ -300,14 +304,19 @@ module rxe_context_store (
                           && table_take_bank == 1'(bank)
                           && (table_take_kind == ACCESS_FLOW_WRITE || table_take_kind == ACCESS_READBACK);
 
-    // Each group of the word multiplexer takes its lane from its own copies
-    // of table_active, of the table's lane and of the save lane
+    // Each two groups of the word multiplexer take their lane from their own
+    // copies of table_active and of the table's lane, and form the save lane
+    // from the arbiter's registers or from copies of them
+    assign save_lane[bank][0] = first_save_lane(save_request[bank], arbiter_last_lane[bank]);
+    assign save_lane[bank][1] = first_save_lane(save_request_copy[bank], last_lane_copy[bank]);
+
     for (genvar group = 0; group < WORD_GROUPS; group++) begin : g_word_group
-      localparam int COPY = WORD_GROUPS * bank + group;
+      localparam int PAIR = group / 2;
+      localparam int COPY = WORD_GROUPS / 2 * bank + PAIR;
 
       assign word_lane[bank][group] = table_active_copy[COPY]
                                     ? table_lane_copy[COPY]
-                                    : save_lane_copy[bank][group / 2];
+                                    : save_lane[bank][PAIR];
     end
 
     rxe_store_bank #(
@@ -415,17 +424,17 @@ module rxe_context_store (
       end
     end
 
-    // The save lane that the arbiter shows in the next cycle, one copy for
-    // each two word multiplexer groups, placed with their 144 bits. A copy
-    // for each group would take the top's core scan chains over 1,000 flops.
-    for (genvar pair = 0; pair < WORD_GROUPS / 2; pair++) begin : g_copy
-      (* keep *)
-      always_ff @(posedge core_clk) begin
-        if (!core_rst_n_sync) begin
-          save_lane_copy[bank][pair] <= '0;
-        end else begin
-          save_lane_copy[bank][pair] <= first_save_lane(request_next, arbiter_last_lane_next[bank]);
-        end
+    // Copies of the requests and of the arbiter's last lane for the second
+    // half of the bank's word multiplexer. A copy for each 72-bit group
+    // would take the top's core scan chains over 1,000 flops.
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n_sync) begin
+        save_request_copy[bank] <= '0;
+        last_lane_copy[bank]    <= '0;
+      end else begin
+        save_request_copy[bank] <= request_next;
+        last_lane_copy[bank]    <= arbiter_last_lane_next[bank];
       end
     end
   end

@@ -24,7 +24,7 @@ module rxe_registers (
   output logic [2:0]          table_request_target,
   output logic [8:0]          table_request_index,
   output logic [3:0]          table_request_lane_mask,
-  output logic [7:0][1:0]     table_lane_copy,
+  output logic [3:0][1:0]     table_lane_copy,
   output logic [287:0]        table_request_data,
 
   // Status and events from the cluster
@@ -330,9 +330,9 @@ module rxe_registers (
     end
   end
 
-  // Copies of the mask's lowest lane, which a table read picks, for the
-  // eight word multiplexer groups of the store banks. Each is placed with
-  // its group, so the lane reaches the 576 multiplexer bits without a long
+  // Copies of the mask's lowest lane, which a table read picks, one for
+  // each half of a store bank's word multiplexer. Each is placed with its
+  // 144 bits, so the lane reaches the 576 multiplexer bits without a long
   // buffer tree.
   function automatic logic [1:0] lowest_lane(input logic [3:0] mask);
     lowest_lane = 2'd0;
@@ -343,7 +343,7 @@ module rxe_registers (
     end
   endfunction
 
-  for (genvar copy = 0; copy < 8; copy++) begin : g_lane_copy
+  for (genvar copy = 0; copy < 4; copy++) begin : g_lane_copy
     (* keep *)
     always_ff @(posedge core_clk) begin
       if (!core_rst_n_sync) begin

@@ -14,12 +14,12 @@ module rxe_store_arbiter (
   output logic       take_valid,
   output logic       take_save,
   output logic [1:0] take_lane,
+  output logic [1:0] last_lane,
   output logic [1:0] last_lane_next
 );
 
   localparam int LANES = 4;
 
-  logic [1:0] last_lane;
   logic [1:0] candidate;
   logic       first_found;
   logic       first_save;
@@ -57,7 +57,7 @@ module rxe_store_arbiter (
   // ==========================================================================
   // A bank refused the restore bus falls back to its first save, if any. A
   // taken save is therefore always the first save in order, which the save
-  // word multiplexer takes from its copies of the next save lane.
+  // word multiplexer forms from the requests and the last lane.
   assign wants_restore = !hold && first_found && !first_save;
 
   always_comb begin

@@ -17,7 +17,7 @@ module rxe_table_access (
   input  logic         store_quiet,
   output logic         table_busy,
   output logic         table_active,
-  output logic [7:0]   table_active_copy,
+  output logic [3:0]   table_active_copy,
 
   // Restore bus word
   output logic         bus_load,
@@ -128,9 +128,9 @@ module rxe_table_access (
     end
   end
 
-  // Copies of table_active for the eight word multiplexer groups of the
-  // store banks
-  for (genvar copy = 0; copy < 8; copy++) begin : g_active_copy
+  // Copies of table_active, one for each half of a store bank's word
+  // multiplexer
+  for (genvar copy = 0; copy < 4; copy++) begin : g_active_copy
     (* keep *)
     always_ff @(posedge core_clk) begin
       if (!core_rst_n_sync) begin
