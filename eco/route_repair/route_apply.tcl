@@ -10,6 +10,7 @@ if {[env_var_exists_and_non_empty ROUTE_APPLY_ODB]} {
   set apply_odb $::env(ROUTE_APPLY_ODB)
 }
 load_design $apply_odb 6_final.sdc
+source $::env(PROJECT_DIR)/flow/common/add_slvt.tcl
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set ::eco_start [clock seconds]

@@ -4,6 +4,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
+source $::env(PROJECT_DIR)/flow/common/add_slvt.tcl
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -82,6 +83,14 @@ if {[env_var_exists_and_non_empty REPAIR_SETUP_SEQUENCE]} {
 } else {
   source $::env(PROJECT_DIR)/flow/common/gate_enables.tcl
   ::buffer_gate_enables 60 BUFx4f_ASAP7_75t_L
+
+  # Threshold voltage swaps keep every pin shape and route no net, so they
+  # go first with a wider margin (REPAIR_SWAP_MARGIN, ps), which covers the
+  # error of the placement estimate on the nets that later moves change
+  if {[env_var_exists_and_non_empty REPAIR_SWAP_MARGIN]} {
+    repair_timing -setup -setup_margin $::env(REPAIR_SWAP_MARGIN) -repair_tns 100 -sequence vt_swap
+    ::eco_report "after threshold voltage swaps"
+  }
 
   # Pin swaps, gate clones and buffer removal are left out, so that every
   # change is a new buffer or a new size, and every changed net touches a

@@ -103,7 +103,7 @@ cluster-redo-final:
 	$(CLUSTER_ORFS) do-finish
 
 cluster-redo-gds:
-	$(CLUSTER_ORFS) do-gds
+	$(CLUSTER_REPAIR_ORFS) do-gds
 
 # Global route and repair without the stock step's pin access
 .PHONY: cluster-global-route
@@ -171,21 +171,25 @@ ROUTE_APPLY_ACCESS_NETS = $(CLUSTER_RESULTS)/5_6_route_apply.access_nets
 # A sign-off run's parasitics folder, read by the repair when given
 CLUSTER_REPAIR_SPEF_DIR ?=
 
+# The top is laid out in LVT and RVT. Its repair may also swap cells to
+# SLVT, so the repair and every later stage read the SLVT views as well.
+CLUSTER_REPAIR_ORFS = $(CLUSTER_ORFS) ASAP7_USE_VT="LVT RVT SLVT" REPAIR_ADD_SLVT=1
+
 .PHONY: cluster-route-repair
 cluster-route-repair:
 	cp $(CLUSTER_RESULTS)/5_route.odb $(CLUSTER_RESULTS)/5_route.pre_repair.odb
-	$(CLUSTER_ORFS) run RUN_SCRIPT=$(CLUSTER_ROOT)/eco/route_repair/route_repair.tcl \
-	  RUN_LOG_NAME_STEM=5_5_route_repair REPAIR_SPEF_DIR=$(CLUSTER_REPAIR_SPEF_DIR) HOLD_LEFTOVER_MARGIN=10
+	$(CLUSTER_REPAIR_ORFS) run RUN_SCRIPT=$(CLUSTER_ROOT)/eco/route_repair/route_repair.tcl \
+	  RUN_LOG_NAME_STEM=5_5_route_repair REPAIR_SPEF_DIR=$(CLUSTER_REPAIR_SPEF_DIR) HOLD_LEFTOVER_MARGIN=10 REPAIR_SWAP_MARGIN=40
 	rm -f $(ROUTE_APPLY_ACCESS_NETS)
 	done=0; \
 	for attempt in 1 2 3; do \
 	  known=$$(cat $(ROUTE_APPLY_ACCESS_NETS) 2>/dev/null | wc -l); \
-	  if $(CLUSTER_ORFS) run RUN_SCRIPT=$(CLUSTER_ROOT)/eco/route_repair/route_apply.tcl \
+	  if $(CLUSTER_REPAIR_ORFS) run RUN_SCRIPT=$(CLUSTER_ROOT)/eco/route_repair/route_apply.tcl \
 	    RUN_LOG_NAME_STEM=5_6_route_apply_$$attempt; then done=1; break; fi; \
 	  test $$(cat $(ROUTE_APPLY_ACCESS_NETS) 2>/dev/null | wc -l) -gt $$known || break; \
 	done; \
 	if [ $$done = 0 ]; then \
-	  $(CLUSTER_ORFS) run RUN_SCRIPT=$(CLUSTER_ROOT)/eco/route_repair/route_apply.tcl \
+	  $(CLUSTER_REPAIR_ORFS) run RUN_SCRIPT=$(CLUSTER_ROOT)/eco/route_repair/route_apply.tcl \
 	    RUN_LOG_NAME_STEM=5_6_route_apply_all ROUTE_APPLY_ALL_WIRES=1 || exit 1; \
 	fi
-	$(CLUSTER_ORFS) do-finish
+	$(CLUSTER_REPAIR_ORFS) do-finish
