@@ -37,6 +37,7 @@ from global routing parasitics at global route.
    `lane_route_10.rst`_   GDS           -32.2     -284.9    -1.0      0          0     6,380.5   42,943   60.4%
    `lane_route_11.rst`_   GDS           -29.0     --        --        0          0     --        43,120   --
    `build_signoff_1.rst`_ GDS           -22.0     -22.0     +7.6      0          0     6,398.4   43,111   60.4%
+   `build_signoff_2.rst`_ GDS           +8.1      0.0       +6.8      0          0     6,398.4   --       60.4%
    ====================== ============= ========= ========= ========= ========== ===== ========= ======== ============
 
 The row ``lane_trial_1`` is the trial extraction of ``lane_route_1``'s
@@ -46,6 +47,8 @@ on the same database (cell bans, 1.12 times the capacitance) after the
 ECO's repair. The row ``lane_route_3`` gives the slack of run 10's global
 route after the port delay cells, and the detailed router's marker count
 after its last finished pass.
+The row ``build_signoff_2`` is lane run 19 after its route repair and
+swap round, with the figures of its whole sign-off run (SIGNOFF PASS).
 The row ``lane_route_11`` is run 17 after its route repair, with the
 setup slack of the flow's final report; its TNS, hold and area were not
 taken from that report, and sign-off's timing groups passed hold.
@@ -78,6 +81,7 @@ was placed afresh after an RTL change, so its overflow is that placement's.
 .. _lane_route_10.rst: lane_route_10.rst
 .. _lane_route_11.rst: lane_route_11.rst
 .. _build_signoff_1.rst: build_signoff_1.rst
+.. _build_signoff_2.rst: build_signoff_2.rst
 
 The cluster runs are given in the table below. Runs 1 to 6 rest on lane
 views from a placed lane with an ideal clock, and run 7 on views from the
@@ -114,6 +118,7 @@ store's registered save requests.
    `cluster_route_5.rst`_   GDS           -86.8     -1,112.8   -51.1     0          0     4,185.8   33,791   53.0%
    `store_gate_enable_1`_   global route  -10.5     -68.3      +16.4     0          --    4,097.2   32,998   52.9%
    `build_signoff_2`_       GDS           -79.2     -1,951.7   -17.1     0          0     --        --       --
+   `save_select_1`_         global route  -112.9    -3,410.1   +5.1      0          --    4,251.7   34,286   53.0%
    ======================== ============= ========= ========== ========= ========== ===== ========= ======== ============
 
 .. _cluster_place_1.rst: cluster_place_1.rst
@@ -133,6 +138,7 @@ store's registered save requests.
 .. _cluster_route_5.rst: cluster_route_5.rst
 .. _store_gate_enable_1: store_gate_enable_1.rst
 .. _build_signoff_2: build_signoff_1.rst
+.. _save_select_1: save_select_1.rst
 
 The rows ``lane_route_4`` and ``cluster_route_1`` give the slack of their
 global route after repair and the detailed router's marker count after
@@ -151,6 +157,8 @@ in the records.
 The row ``cluster_route_3`` is the incremental form of the same route
 repair; no attempt finished its detailed route, so it has no figures.
 
+The row ``save_select_1`` is top run 17 at global route, on the RTL of
+commit 2f58fd0 and lane run 19's tree-stage views.
 The row ``cluster_route_5`` is top run 14 routed, with the slack of the
 flow's final report on its extracted parasitics (sign-off read -85.3 ps and
 -36.8 ps) and cell count and area from its global route; the row

@@ -17,59 +17,58 @@ signal pin on the north edge.
 
 ## Status
 
-The design is not signed off. Both levels are at full size. From an empty
-build folder, `make signoff` rebuilt the lane (run 18) and the top (run 16)
-to routed databases in 1 h 36 min, and the lane's route repair in 2 h 30
-min, with the two levels side by side (`build_signoff_1`). The lane's
-detailed route took 55 min on 8 threads and the top's 59 min on 6, each
-ending with no marker.
+The design is not signed off. Both levels are at full size and were
+rebuilt from an empty build folder in this arrangement: the lane's column
+on 8 threads beside the top's on 6 (`build_signoff_2`).
 
-Lane run 18, after its route repair and a round of threshold voltage
-swaps on sign-off's parasitics that routes no net, gives SIGNOFF PASS at
-`rxe_lane` (`signoff run --record`, 10 threads, 9 min 31 s, commit
-da0674f with the figures recorded in `runs/signoff.csv`): setup +8.0 ps,
-hold +7.7 ps, slew, clocks (58.1 ps), DRC, LVS, IR drop 0.40% (2.79 mV),
-power 29.42 mW, bench, gate-level simulation, equivalence, coverage and
-mutants. This lane comes from the stages of `make signoff` run one by one,
-not from one uninterrupted run.
+Lane run 19 gives SIGNOFF PASS at `rxe_lane` (`make signoff-run-lane`,
+6 threads, 17 min 56 s, commit 94eeca7 for the lane's files): setup
++8.1 ps, hold +6.8 ps, clock slew 58.7 ps, IR drop 0.40% (2.80 mV),
+power 29.42 mW, DRC, LVS, bench, gate-level simulation, equivalence,
+coverage and mutants, and every figure within 2% of `runs/signoff.csv`.
+It took 3 h 32 min from synthesis to its views, with the top's column
+beside it. The lane comes from the stages of `make signoff` started one by
+one, not from one uninterrupted run.
 
-Top run 16, placed on the lane's tree-stage views and repaired on
-sign-off's parasitics with the routed lane's views, had its changed nets
-routed again in one partial attempt (39 min). Its sign-off timing groups
-(`top16_post`) give setup -76.1 ps on 76 endpoints (the store's save grant
-into bank 0's 288-bit access register), hold -17.1 ps on 18 endpoints
-(dispatcher beat registers into lane 0), 7 slew pins and 2 clock pins at
-79.5 ps. The repair took slew from 171 pins to 7 and hold from -50.3 ps to
--17.1 ps, while its setup estimate (+0.3 ps) did not hold on the routed
-wires.
+Top run 16 missed setup by 76.1 ps after its route repair, on the store's
+save word select, which was formed in the same cycle from the save grant
+registers at the lanes' ports, the save mask and the bank arbiter, and
+fanned out to 576 multiplexer bits. The store now forms that select beside
+each half bank from registered save requests and the arbiter's last lane,
+or copies of both (commit 2f58fd0, `save_select_1`). The top can hold at
+most 4,000 core scan flops, and now holds 3,990. On top run 17, built on
+that RTL, the save word path passes at global route, and the worst path
+is now lane 3's restore request through the bank arbiter into a bank's
+control clock gate (-112.9 ps on 43 endpoints). The top's route repair
+now makes threshold voltage swaps first, at a 40 ps margin and with the
+SLVT cells available, and puts a delay cell at each endpoint that hold
+repair leaves short. The routed and repaired figures of top run 17 are
+not in this README yet; the table gives top run 16's.
 
-The stock finish target laid the top out again from synthesis once the
-routed lane's views were newer than its netlist, so `make signoff` now runs
-the top's final stage alone. The whole sign-off run at either level, the
-top's DRC and the own checks were not run on these databases. The figures
-of lane run 17 and top run 14 in the table below are the latest whole
-sign-off runs.
+The whole sign-off run at the top, the top's DRC and the own checks were
+not run on these databases. The figures of top run 14 in the table below
+are the latest whole sign-off run at the top.
 
 Figures are from the commit that carries this README and the runs named,
 whose records are in `runs/`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| lane setup / hold, sign-off, all modes and corners | WNS 0 | +8.0 ps / +7.7 ps | `signoff run --only parasitics,slack,electrical,clocks`, lane run 18 after its route repair and swap round (`lane18_swap`, commit of this README); run 17 after its repair: -26.5 ps / pass |
-| lane signal / clock slew | 320 ps / 60 ps at typical | pass / pass (58.1 ps) | `lane18_swap`, lane run 18; run 17 before its repair: 189 pins |
+| lane setup / hold, sign-off, all modes and corners | WNS 0 | +8.1 ps / +6.8 ps | `signoff run`, lane run 19 after its route repair and swap round (`build_signoff_2`); run 18: +8.0 / +7.7 ps |
+| lane signal / clock slew | 320 ps / 60 ps at typical | pass / pass (58.7 ps) | `signoff run`, lane run 19 |
 | lane setup / hold at global route, fitted wire RC | (guide) | -60.4 ps (clock gate enable) / +9.0 ps | lane run 17 (`lane_route_9`); run 16: -87.4 ps / -50.8 ps |
 | lane setup / hold, routed, final report | (guide) | -32.2 ps (26 endpoints) / -1.0 ps | lane run 17 (`lane_route_10`) |
-| lane detailed route | no marker | 0, in 55 min on 8 threads | lane run 18, router (`build_signoff_1`); run 17: 1 h 45 min on 12 |
+| lane detailed route | no marker | 0, in 1 h 8 min on 8 threads beside the top | lane run 19, router (`build_signoff_2`); run 18: 55 min alone |
 | lane register clock pins over 60 ps at typical, global-route wires | none | 15 with the builder's clusters, 0 with the 90% branch share | tree trials on lane run 16's placement (`lane_route_8`) |
-| lane DRC / LVS | limits of `signoff/` | pass / pass | `signoff run`, lane run 17 |
-| lane static IR drop | 0.6% (lane share of 2%) | 0.40% (2.79 mV) VDD, 0.36% VSS | `signoff run`, lane run 17 |
-| lane power, workload | (figure) | 29.41 mW | `signoff run`, lane run 17 |
-| lane outline | 21,035 to 21,141 um2 | 21,140.7 um2 (112.176 x 188.46 um) | `signoff run`, lane run 17 |
+| lane DRC / LVS | limits of `signoff/` | pass / pass | `signoff run`, lane run 19 |
+| lane static IR drop | 0.6% (lane share of 2%) | 0.40% (2.80 mV) | `signoff run`, lane run 19 |
+| lane power, workload | (figure) | 29.42 mW | `signoff run`, lane run 19 |
+| lane outline | 21,035 to 21,141 um2 | 21,141 um2 (112.176 x 188.46 um) | `signoff run`, lane run 19 |
 | lane utilization, start / routed | 54% / (figure) | 55.8% (lane run 15) / 60.4% (lane run 17) | `make check-floorplan`, `signoff run` |
 | lane SLVT share | at most 32% | 7.3% | lane run 17 (final report) |
 | lane cells, routed | about 24,000 planned | 42,943 | lane run 17 |
 | top setup / hold, sign-off, all modes and corners | WNS 0 | -76.1 ps (76 endpoints, SS) / -17.1 ps (18 endpoints, FF) | `signoff run --only parasitics,slack,electrical,clocks`, top run 16 after its route repair (`build_signoff_1`, `top16_post`); run 14: -85.3 / -36.8 ps |
-| top setup / hold at global route, fitted wire RC | (guide) | -10.5 ps (14 endpoints) / +16.4 ps | top run 15 on RTL c06eb56 (`store_gate_enable_1`); run 14: -43.2 ps |
+| top setup / hold at global route, fitted wire RC | (guide) | -112.9 ps (43 endpoints) / +5.1 ps | top run 17 on RTL 2f58fd0 (`save_select_1`); run 15: -10.5 ps |
 | top signal / clock slew | 320 ps / 60 ps at typical | 364.5 ps (7 pins, SS) / 79.5 ps (2 pins) | `top16_post`, top run 16; run 14: 161 pins / 11 pins at 128.8 ps |
 | top global-route overflow | 0 | 0 | top runs 14 and 15 |
 | top setup / hold, routed, final report | (guide) | -86.8 ps / -51.1 ps | top run 14, flow's final report |
@@ -87,13 +86,13 @@ whose records are in `runs/`.
 | kit update, banned instances | 0 at both levels | lane tree stage: 14,318 before, 0 after; no routed level yet | `make check-banned` in `kit_update_1` |
 | kit update, whole ECO on the lane tree stage | ECO sign-off at unchanged limits | -70.4 ps before, +8.5 ps after (placement estimates); -308.6 ps to -64.3 ps on global routes | `make lane-kit-update-trial`, `kit_update_1` |
 | no unknown control output after reset | none | none (Icarus, four-state) | `make check-xstate` |
-| RTL assertions in the cluster bench (freeze, macro enables, staging, read-back, sweep, restore within 8 cycles) | every run passes | 12 of 12 runs | `make check-assertions`, at commit eddaf46 |
+| RTL assertions in the cluster bench (freeze, macro enables, staging, read-back, sweep, restore within 8 cycles) | every run passes | 12 of 12 runs | `make check-assertions`, at commit 2f58fd0 |
 | scan shift through every chain | all chains intact | lane 12 chains, 0 wrong bits (routed, lane run 13); cluster 53 chains, 0 wrong bits (routed, run 11) | `make check-scan-shift` |
 | rated throughput | 4,000 bytes per 1,000 cycles | 4,000 | bench `test=workload` (`throughput_1`) |
 | 4-byte packets of one bank / mixed short packets | 2,000 / 1,815 bytes per 1,000 cycles (specification, section 5.2), each within 5% | 2,006 / 1,815 | bench `test=short_packets` |
 | 1,500-byte packets | about 0.3 bytes per cycle | 0.290 | bench `test=long_packets` |
-| mutants, all / control | 85% / 70% | cluster 29 of 30, 19 of 20; lane 30 of 30, 20 of 20; another draw (`--seed 2`): cluster 26 of 30, 20 of 20, lane 30 of 30, 19 of 20 | `signoff run --only mutants`, both levels and both draws, at commit 387fe37; cluster again at commit c06eb56: 29 of 30, 19 of 20, survivors 19 and 90 as listed below |
-| coverage, lines / branches | 90% / 90% | lane 99.4% / 99.5%, cluster 99.8% / 99.6% | `signoff --only coverage`, at commit eddaf46; cluster the same at commit c06eb56 |
+| mutants, all / control | 85% / 70% | cluster 29 of 30, 19 of 20; lane 30 of 30, 20 of 20; another draw (`--seed 2`): cluster 26 of 30, 20 of 20, lane 30 of 30, 19 of 20 | `signoff run --only mutants`, both levels and both draws, at commit 387fe37; cluster again at commits c06eb56 and 2f58fd0: 29 of 30, 19 of 20, survivors 19 and 90 as listed below |
+| coverage, lines / branches | 90% / 90% | lane 99.4% / 99.5%, cluster 99.8% / 99.6% | `signoff --only coverage`, at commit eddaf46; cluster the same at commits c06eb56 and 2f58fd0 |
 | flat timing across the hierarchy | WNS 0, both modes and corners | func slow -124.7 ps (67 endpoints), func fast hold -8.5 ps, shift fast hold -8.8 ps, shift slow pass | `make check-flat-timing` on lane run 17 before its repair and top run 14 |
 
 The SRAMs have typical views only, so every figure on a path through an
@@ -118,7 +117,13 @@ freeze, which reached those enables late (lane run 15's sign-off: -17.8 ps,
 and 55.4 ps of the kit update trial's cost, `lane_trial_extraction_3`); a
 restore word that arrives for a context is staged during a freeze, and the
 register holds otherwise. The bench, mutants and coverage were run again on
-it. The last two changes before the freeze came
+it. The fifth forms the store's save word select beside each half bank
+from registered save requests and the bank arbiter's last lane, or copies
+of both, with the table's lane and active flag copied for each half bank
+(top run 16 after its route repair: -76.1 ps from `save_grant` into the
+288-bit access register; `save_select_1`). A check bound into the store
+by the bench holds each register and copy to its original in every cycle.
+The bench, mutants and coverage were run again on it. The last two changes before the freeze came
 from the top's global route. The first registers the lanes' save requests
 beside the store's bank arbiters (run `cluster_cts_9`: -232.6 ps on lane
 3's save request into the 288-bit word select). The second gives the
@@ -198,6 +203,13 @@ These were found by tests, probes or reading, and are not yet fixed.
   yet been through a routed sign-off run, so its DRC and routing cost are
   unknown. Top run 13's first detailed route was stopped for memory after
   its first pass (79 minutes, 23,761 markers) and started again.
+- No bench test has a lane raise a new save request within three cycles
+  of its grant, so a store whose save mask leaves out `save_grant_late`
+  passes every test and bound check (probe on commit 2f58fd0,
+  `save_select_1`).
+- The top's four core scan chains are full to 10 flops: the top holds
+  3,990 core flops against 4 chains of at most 1,000, and the chain ports
+  are fixed.
 - `flow/rxe_lane/report_stage.tcl` takes the register clock arrivals from
   a procedure of the installed sign-off command rather than its own.
 - The dispatcher's placement loop has little margin in the unit-level
@@ -219,8 +231,8 @@ levels beside the lane flow through global placement, then the lane's
 floorplan and scan check and `signoff run --early` on the placed lane beside
 the lane's views, and last the cluster's synthesis with `signoff run
 --early` on its netlist. Each part has its own log and thread count, 15 in
-all. One run with an empty HOME took 1,966 s on a loaded machine, beyond the
-20 minutes aimed at; the lane's global placement sets the time.
+all. The CI run of the last landing took 810 s, within the 20 minutes aimed
+at; the lane's global placement sets the time.
 
 Other targets: `make lane` and the lane stages (`lane-synth`,
 `lane-floorplan`, `lane-place`, `lane-legalize`, `lane-cts`, `lane-grt`,
