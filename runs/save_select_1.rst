@@ -81,3 +81,47 @@ out of the save mask's next state (which equals leaving
 ``save_grant_late`` out of the mask), every bench test and every bound
 check still passes: no test has a lane raise a new save request within
 three cycles of its grant.
+
+4. Top run 17 routed, and its route repair
+==========================================
+
+The detailed route ended with no marker (19,022 markers after the first
+pass). The repair session's own report, on sign-off's parasitics of the
+routed database (``build/signoff/rxe_cluster.repair``):
+
+.. table:: Top run 17 repair session (SS setup, FF hold)
+
+   ==================================== ============== ============ ==============
+   step                                 setup WNS      setup TNS    hold WNS
+   ==================================== ============== ============ ==============
+   routed, before the repair            -123.4 ps      -4,823.0 ps  -75.4 ps
+   after swaps at a 40 ps margin        -67.6 ps       -1,162.0 ps  -75.4 ps
+   after the whole repair (estimate)    -66.2 ps       -797.1 ps    -19.8 ps
+   ==================================== ============== ============ ==============
+
+Slew over the limit fell from 365 pins to 89. The repair added 1,050
+cells (333 of them delay cells at hold endpoints, in four rounds of 86,
+147, 69 and 31) and resized 292.
+
+A timing session on the routed database before the repair, with the same
+parasitics, grouped the failing endpoints by their start. Of 116 setup
+endpoints, 95 start at lane 3's outputs, chiefly ``restore_request_valid``
+and ``restore_request_flow``, which reach the pins 503 ps after the lane's
+clock pin and then cross the top's wire to the bank arbiters at the
+centre; the worst is the bank control clock gate at -123.4 ps. Of 79 hold
+endpoints, 29 are the top's ``scan_in`` ports into the lanes' scan inputs
+(-75.4 ps: the lane view asks 161.7 ps of hold at its ``scan_in`` pins at
+the fast corner), 28 the dispatcher's beat registers into the lanes
+(-26.1 ps) and 11 the restore bus register into the lanes (-28.8 ps).
+
+5. Cause and next step
+======================
+
+The save word path is closed by the change. What is left is the restore
+request, which the top takes in the cycle in which the lane drives it
+(specification, section 4.1), across the top from the east lane. The
+restore pipeline has two spare cycles, so registering the restore request
+at the top, as the save request already is, costs one of them and takes
+the arbiter's inputs from registers. The hold misses at the lanes' scan
+inputs need about 75 ps of delay, which one HB1xp67 a round does not give
+in four rounds; the leftover step should size its delay cell by the miss.
