@@ -107,28 +107,40 @@ if {[env_var_exists_and_non_empty REPAIR_SETUP_SEQUENCE]} {
 
   # repair_timing leaves some hold misses (RSZ-0064) where a buffer on the
   # driver would cost setup at the net's other loads, such as the
-  # dispatcher's beat registers, which feed all four lanes (top run 16).
-  # Each such endpoint gets a delay cell at its own pin in a round, while
-  # its setup slack stays above 100 ps. HOLD_LEFTOVER_MARGIN (ps) turns
-  # this on.
+  # dispatcher's beat registers, which feed all four lanes, and the lanes'
+  # scan inputs, whose views ask up to 162 ps of hold (top run 17). Each
+  # such endpoint gets a delay cell at its own pin in a round, sized by the
+  # miss, while its setup slack stays above a floor for that cell.
+  # HOLD_LEFTOVER_MARGIN (ps) turns this on.
   if {[env_var_exists_and_non_empty HOLD_LEFTOVER_MARGIN]} {
     set leftover_margin $::env(HOLD_LEFTOVER_MARGIN)
-    for {set round 1} {$round <= 4} {incr round} {
+    for {set round 1} {$round <= 6} {incr round} {
       set short {}
       foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $leftover_margin \
                           -group_path_count 10000 -endpoint_path_count 1] {
-        lappend short [get_full_name [$path_end pin]]
+        dict set short [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]
       }
       set inserted 0
-      foreach name [lsort -unique $short] {
+      dict for {name slack} $short {
         set pin [get_pins $name]
-        if {[get_property $pin slack_max] < 100} {
+        set miss [expr {$leftover_margin - $slack}]
+        if {$miss > 40} {
+          set cell HB4xp67_ASAP7_75t_L
+          set floor 300
+        } elseif {$miss > 20} {
+          set cell HB2xp67_ASAP7_75t_L
+          set floor 200
+        } else {
+          set cell HB1xp67_ASAP7_75t_L
+          set floor 100
+        }
+        if {[get_property $pin slack_max] < $floor} {
           continue
         }
-        insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin -buffer_name hold_leftover
+        insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold_leftover
         incr inserted
       }
-      puts "eco: hold leftovers, round $round, $inserted delay cells on [llength [lsort -unique $short]] endpoints"
+      puts "eco: hold leftovers, round $round, $inserted delay cells on [dict size $short] endpoints"
       if {!$inserted} {
         break
       }
