@@ -125,3 +125,23 @@ at the top, as the save request already is, costs one of them and takes
 the arbiter's inputs from registers. The hold misses at the lanes' scan
 inputs need about 75 ps of delay, which one HB1xp67 a round does not give
 in four rounds; the leftover step should size its delay cell by the miss.
+
+6. Hold leftover cells sized by the miss
+========================================
+
+The same repair session was run again on a copy of the routed database
+(``/var/cache`` scratch folder, 4 threads) with the leftover step of commit
+3de564d, which picks HB4xp67 above a 40 ps miss, HB2xp67 above 20 ps and
+HB1xp67 below, each behind a setup floor, in up to six rounds.
+
+.. table:: Leftover hold step, repair session estimates
+
+   ==================================== ============== ==============
+   leftover step                        hold WNS       delay cells
+   ==================================== ============== ==============
+   HB1xp67 a round, four rounds          -19.8 ps       333
+   sized by the miss, five rounds        +10.1 ps       275
+   ==================================== ============== ==============
+
+Setup stayed at -66.2 ps. The route of the second set of changes was not
+run; the top's repair in this record routes the first.
