@@ -119,6 +119,7 @@ store's registered save requests.
    `store_gate_enable_1`_   global route  -10.5     -68.3      +16.4     0          --    4,097.2   32,998   52.9%
    `build_signoff_2`_       GDS           -79.2     -1,951.7   -17.1     0          0     --        --       --
    `save_select_1`_         global route  -112.9    -3,410.1   +5.1      0          --    4,251.7   34,286   53.0%
+   `save_select_1`_         GDS           -106.9    -3,761.2   -31.2     0          0     --        --       --
    ======================== ============= ========= ========== ========= ========== ===== ========= ======== ============
 
 .. _cluster_place_1.rst: cluster_place_1.rst
@@ -157,8 +158,10 @@ in the records.
 The row ``cluster_route_3`` is the incremental form of the same route
 repair; no attempt finished its detailed route, so it has no figures.
 
-The row ``save_select_1`` is top run 17 at global route, on the RTL of
-commit 2f58fd0 and lane run 19's tree-stage views.
+The first row ``save_select_1`` is top run 17 at global route, on the RTL
+of commit 2f58fd0 and lane run 19's tree-stage views; the second is the
+same run after its route repair, with sign-off's setup and hold and the
+flow's final TNS.
 The row ``cluster_route_5`` is top run 14 routed, with the slack of the
 flow's final report on its extracted parasitics (sign-off read -85.3 ps and
 -36.8 ps) and cell count and area from its global route; the row

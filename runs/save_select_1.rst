@@ -145,3 +145,42 @@ HB1xp67 below, each behind a setup floor, in up to six rounds.
 
 Setup stayed at -66.2 ps. The route of the second set of changes was not
 run; the top's repair in this record routes the first.
+
+7. Top run 17 after its route repair
+====================================
+
+The changes of the first repair session (section 4) were routed in one
+partial attempt: 3,709 nets, 28,491 markers after the first pass, 0 after
+the seventh, 1 h 20 min on 6 threads. The final stage and the GDS followed
+with the SLVT views read. Sign-off's timing groups
+(``signoff run --only parasitics,slack,clocks,electrical``, 8 threads,
+``build/signoff/top17_timing``):
+
+.. table:: Top run 17 after its route repair, against top run 16
+
+   ================================ ========================= ==========================
+   figure                           top run 16 (top16_post)   top run 17 (top17_timing)
+   ================================ ========================= ==========================
+   setup WNS, func, SS              -76.1 ps (76 endpoints)   -106.9 ps (55 endpoints)
+   output setup, func, SS           pass                      -66.7 ps (9 endpoints)
+   setup, shift, SS                 -8.0 ps                   pass
+   hold WNS, FF                     -17.1 ps (18 endpoints)   -31.2 ps (13 endpoints)
+   signal slew over 320 ps, SS      7 pins                    241 pins
+   capacitance                      pass                      6 pins
+   clock slew, TT                   79.5 ps (2 pins)          104.8 ps (13 pins)
+   port register skew               pass                      99.5 ps (10 registers)
+   ================================ ========================= ==========================
+
+The flow's final report reads -108.5 ps (TNS -3,761.2 ps). The worst
+setup path is lane 3's ``restore_request_valid`` into bank 0's access
+register, as at global route. The slew misses sit at the inputs of the
+leftover hold cells (worst 1.06 ns at ``hold_leftover27520/A``):
+``insert_buffer`` was given no location, and the cells drive long wires
+to the lane pins. The step should place each cell at its pin.
+
+.. image:: save_select_1_top.png
+   :width: 500
+
+The picture is the flow's final view of top run 17 after the repair,
+reduced in size. DRC, LVS, the whole sign-off run and the own checks were
+not run on this database.

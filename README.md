@@ -42,8 +42,13 @@ is now lane 3's restore request through the bank arbiter into a bank's
 control clock gate (-112.9 ps on 43 endpoints). The top's route repair
 now makes threshold voltage swaps first, at a 40 ps margin and with the
 SLVT cells available, and puts a delay cell at each endpoint that hold
-repair leaves short. The routed and repaired figures of top run 17 are
-not in this README yet; the table gives top run 16's.
+repair leaves short. After its repair, top run 17 reads setup -106.9 ps
+on 55 endpoints from that restore request, hold -31.2 ps at the lanes'
+scan inputs, and 241 slew pins at the new hold cells, which were inserted
+without a location (`save_select_1`, section 7). The restore request is
+taken by the top in the cycle in which the lane drives it; the restore
+pipeline's two spare cycles allow it to be registered at the top, as the
+save request is.
 
 The whole sign-off run at the top, the top's DRC and the own checks were
 not run on these databases. The figures of top run 14 in the table below
@@ -67,9 +72,9 @@ whose records are in `runs/`.
 | lane utilization, start / routed | 54% / (figure) | 55.8% (lane run 15) / 60.4% (lane run 17) | `make check-floorplan`, `signoff run` |
 | lane SLVT share | at most 32% | 7.3% | lane run 17 (final report) |
 | lane cells, routed | about 24,000 planned | 42,943 | lane run 17 |
-| top setup / hold, sign-off, all modes and corners | WNS 0 | -76.1 ps (76 endpoints, SS) / -17.1 ps (18 endpoints, FF) | `signoff run --only parasitics,slack,electrical,clocks`, top run 16 after its route repair (`build_signoff_1`, `top16_post`); run 14: -85.3 / -36.8 ps |
+| top setup / hold, sign-off, all modes and corners | WNS 0 | -106.9 ps (55 endpoints, SS) / -31.2 ps (13 endpoints, FF); output setup -66.7 ps | `signoff run --only parasitics,slack,clocks,electrical`, top run 17 after its route repair (`save_select_1`, `top17_timing`); run 16: -76.1 / -17.1 ps |
 | top setup / hold at global route, fitted wire RC | (guide) | -112.9 ps (43 endpoints) / +5.1 ps | top run 17 on RTL 2f58fd0 (`save_select_1`); run 15: -10.5 ps |
-| top signal / clock slew | 320 ps / 60 ps at typical | 364.5 ps (7 pins, SS) / 79.5 ps (2 pins) | `top16_post`, top run 16; run 14: 161 pins / 11 pins at 128.8 ps |
+| top signal / clock slew | 320 ps / 60 ps at typical | 1.06 ns (241 pins, SS) / 104.8 ps (13 pins) | `top17_timing`, top run 17; run 16: 7 pins / 79.5 ps |
 | top global-route overflow | 0 | 0 | top runs 14 and 15 |
 | top setup / hold, routed, final report | (guide) | -86.8 ps / -51.1 ps | top run 14, flow's final report |
 | top detailed route | no marker | 0 in the router's count (2 h 3 min on 8 threads) and in sign-off's routing check | top run 14 |
