@@ -137,3 +137,5 @@ check-faults-bound:
 	$(call assertion_faults,save_masked_next,cluster/rxe_context_store.sv,ASSERT FAIL .* save request of lane [0-3] is 1 against its terms)
 	$(call broken_copy,table_lane_copy,cluster/rxe_registers.sv,'s/<= lowest_lane(register_write_data\[15:12\]);/<= register_write_data[13:12];/')
 	$(call assertion_faults,table_lane_copy,cluster/rxe_registers.sv,ASSERT FAIL .* table lane copy [0-7] is)
+	$(call broken_copy,restore_masked_next,cluster/rxe_context_store.sv,'s/= restore_grant_next | restore_request_grant | restore_grant_delayed;/= restore_request_grant | restore_grant_delayed;/')
+	$(call assertion_faults,restore_masked_next,cluster/rxe_context_store.sv,ASSERT FAIL .* restore grant of lane [0-3] without a request waiting)

@@ -474,6 +474,12 @@ read from the port in the cycle of the take, which the lane allows because
 it holds the word until it has seen ``save_grant``. The registered copy of
 a save taken in cycle t is ignored in cycles t+1 to t+3.
 
+The cluster registers ``restore_request_valid``, with the flow's bank and
+the grant terms, beside its arbiters in the same way, so a restore is
+taken at the earliest in the cycle after ``restore_request_valid`` rises.
+``restore_request_context`` and ``restore_request_flow`` are read from the
+port in the cycle of the take.
+
 7.3 Context words
 -----------------
 

@@ -139,9 +139,9 @@ must meet exactly.
 
 Each bank (flow bit 0) makes one macro access per cycle. Saves and
 restores pass through the same two-stage pipeline, so the order in which
-a bank takes requests is the order of its accesses. A save is taken at the
-earliest in the cycle after its ``save_valid`` rises, because its request
-is registered at the store first (section 5.2). The stages are given below
+a bank takes requests is the order of its accesses. A save or a restore is
+taken at the earliest in the cycle after its valid rises, because its
+request is registered at the store first (section 5.2). The stages are given below
 for a word taken in cycle t.
 
 .. table:: Bank pipeline
@@ -159,8 +159,9 @@ for a word taken in cycle t.
    t+4   context loaded in the lane
    ===== ============================================================================
 
-A restore thus takes 4 cycles from the request to the loaded context
-without contention, within the 8 cycles of the interface datasheet.
+A restore thus takes 5 cycles from the take, and 6 from the rise of
+``restore_request_valid``, to the loaded context without contention,
+within the 8 cycles of the interface datasheet.
 
 5.2 Arbiter
 -----------
@@ -178,6 +179,13 @@ later than the port. A save port taken in cycle t is therefore not
 considered in cycles t+1 to t+3. The save word is not registered and is
 read from the port in cycle t, which is safe because the lane holds it
 until it has seen ``save_grant``.
+
+The restore request reaches the arbiters through a register of its own in
+each bank, loaded from the next state of the request: the lane's valid, the
+flow's bank, and no grant about to be set, set or delayed for that lane. A
+restore port taken in cycle t is thus not considered in cycles t+1 to t+3.
+The context and flow are read from the port in cycle t, which is safe
+because the lane holds them until it has seen ``restore_request_grant``.
 
 The restore bus is shared by both banks, so one restore is taken per
 cycle over the two banks. When both banks could take a restore, the bank

@@ -237,39 +237,44 @@ points below record why they take the form they do.
 
 A restore takes at most 8 cycles from the lane's request to the loaded
 context when no other request holds the bank. The cycles are counted below,
-cycle 1 being the first in which ``restore_request_valid`` is high. Unlike
-a save request (interface datasheet, section 7.2), the restore request is
-not registered at the top, and the bank's arbiter takes it in cycle 1.
+cycle 1 being the first in which ``restore_request_valid`` is high. Like a
+save request (interface datasheet, section 7.2), the restore request is
+registered at the top before the bank's arbiter reads it, because it comes
+over the long wires from the lanes; the arbiter takes it in cycle 2.
 
 .. table:: Restore pipeline
 
    ====== ========= ==========================================================
    cycle  place     step
    ====== ========= ==========================================================
-   1      lane, top request driven from the lane's output register, taken
-                    by the bank's arbiter into the bank's access register and
-                    the grant register
-   2      top       address and ``ce_in`` from the access register to the
+   1      lane, top request driven from the lane's output register and
+                    registered at the top in the bank's restore request
+                    register
+   2      top       request taken by the bank's arbiter into the bank's
+                    access register and the grant register; context and flow
+                    read from the lane's port, which holds them until the
+                    grant
+   3      top       address and ``ce_in`` from the access register to the
                     bank's two macros, which read at the end of the cycle,
                     and grant pulse at the lane
-   3      top       read data (240 ps) through the valid select into the
+   4      top       read data (240 ps) through the valid select into the
                     restore bus register, and the lane's ``restore_valid``
                     into its register
-   4      lane      restore word at the lane pins, registered at the lane
+   5      lane      restore word at the lane pins, registered at the lane
                     input
-   5      lane      word written into the context's staging register
-   6      spare     second beat when a context moves in two 144-bit beats
+   6      lane      word written into the context's staging register
+   7      spare     second beat when a context moves in two 144-bit beats
    ====== ========= ==========================================================
 
-The single-beat transfer takes 5 cycles. Cycle 6 is held for the two-beat
+The single-beat transfer takes 6 cycles. Cycle 7 is held for the two-beat
 transfer, which is the fallback if the store channel cannot route the full
-bus (section 7.2), and cycles 7 and 8 are margin.
+bus (section 7.2), and cycle 8 is margin.
 
 The testbench's RTL assertions (``make check-assertions``) time every
-restore whose grant pulse comes in cycle 2 and require it loaded by cycle 8.
-Over the twelve runs, 3,540 of the 4,461 restores were granted in cycle 2,
-and each of them was loaded in cycle 5. A restore that waited for its bank
-behind other accesses was loaded by cycle 11.
+restore whose grant pulse comes in cycle 3 and require it loaded by cycle 8.
+Over the twelve runs, 3,703 of the 4,540 restores were granted in cycle 3,
+and each of them was loaded in cycle 6. A restore that waited for its bank
+behind other accesses was loaded by cycle 12.
 
 4.2 Model check
 ---------------
@@ -379,10 +384,14 @@ The testbench's short-packet stream (``+test=short_packets``) is limited by
 this recurrence rather than by the banks. It holds 693 packets, 685 of 1 to
 4 bytes and 8 of 32 bytes, 1,977 bytes in all, drawn from 40 flows of both
 banks, so a flow recurs after about 40 packets or 115 bytes. The first and
-last accepted beats are 1,089 cycles apart. Of the 1,090 cycles from one to
-the other, ``in_ready`` is low in 382, in 48 waits, and high in the 708 that
+last accepted beats are 1,027 cycles apart. Of the 1,028 cycles from one to
+the other, ``in_ready`` is low in 320, in 41 waits, and high in the 708 that
 take a beat, stray beats included. The stream therefore runs at 1,977 bytes
-in 1,089 cycles, or 1,815 bytes per 1,000 cycles. It is a mix of short
+in 1,027 cycles, or 1,925 bytes per 1,000 cycles. The figure rests on the
+order in which the banks serve saves and restores: with the restore request
+taken from the lane's port in the cycle it rose (before the top registered
+it, section 4.1), the same stream ran at 1,815 bytes per 1,000 cycles with
+382 cycles of ``in_ready`` low in 48 waits. It is a mix of short
 packets from few flows, and the 2 bytes per cycle of the single-bank
 stream above does not apply to it. The testbench requires this rate and
 that of the 4-byte packets above within 5% of the figures given here.

@@ -2864,7 +2864,7 @@ module rxe_cluster_tb;
       test_rate(test_name, figure, rate);
       if (test_name == "long_packets") test_slot_sweep();
       if (test_name == "short_packets") begin
-        check_rate(test_name, rate, 1815);
+        check_rate(test_name, rate, 1925);
         test_one_bank_packets();
       end
       finish_run();

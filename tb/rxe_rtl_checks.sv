@@ -207,9 +207,11 @@ module rxe_context_port_check #(
     end
   end
 
-  // Restore latency, cycle 1 being the first with the request high. A
-  // restore is counted against the bound only when its grant pulse comes in
-  // cycle 2, because a later grant means another access held the bank.
+  // Restore latency, cycle 1 being the first with the request high. The
+  // top registers the request in cycle 1 and takes it in cycle 2 at the
+  // earliest, so a restore is counted against the bound only when its grant
+  // pulse comes in cycle 3, because a later grant means another access held
+  // the bank.
   logic   request_seen;
   int     age       [4];
   bit     waiting   [4];
@@ -236,7 +238,7 @@ module rxe_context_port_check #(
         age[restore_request_context]     <= 2;
       end
 
-      if (restore_request_grant && waiting[restore_request_context] && age[restore_request_context] == 2)
+      if (restore_request_grant && waiting[restore_request_context] && age[restore_request_context] == 3)
         at_once[restore_request_context] <= 1'b1;
 
       if (context_word && waiting[restore_context_q]) begin
@@ -407,6 +409,58 @@ module rxe_save_request_check (
 endmodule
 
 // ============================================================================
+// Registered restore requests in the context store
+// ============================================================================
+// The arbiters read restore requests registered a cycle after the lanes'
+// ports, and the take reads context and flow from the port. A registered
+// request must therefore find its port still high for its bank, and each
+// request of a lane gets one grant pulse, while the port is high.
+module rxe_restore_request_check (
+  input logic                  core_clk,
+  input logic                  core_rst_n_sync,
+  input logic [3:0]            restore_request_valid,
+  input logic [3:0][8:0]       restore_request_flow,
+  input logic [3:0]            restore_request_grant,
+  input logic [1:0][3:0]       restore_request
+);
+
+  logic       armed = 1'b0;
+  logic [3:0] granted;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n_sync) armed <= 1'b1;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n_sync) begin
+      granted <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (!restore_request_valid[lane]) granted[lane] <= 1'b0;
+        else if (restore_request_grant[lane]) granted[lane] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (armed && core_rst_n_sync) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int bank = 0; bank < 2; bank++) begin
+          assert (!restore_request[bank][lane]
+                  || (restore_request_valid[lane] && restore_request_flow[lane][0] == 1'(bank)))
+            else $error("bank %0d restore request of lane %0d registered without its port (valid %0d, flow %0d)",
+                        bank, lane, restore_request_valid[lane], restore_request_flow[lane]);
+        end
+        assert (!restore_request_grant[lane] || (restore_request_valid[lane] && !granted[lane]))
+          else $error("restore grant of lane %0d without a request waiting (valid %0d, granted before %0d)",
+                      lane, restore_request_valid[lane], granted[lane]);
+      end
+    end
+  end
+
+endmodule
+
+// ============================================================================
 // Bindings
 // ============================================================================
 bind rxe_lane_sram rxe_sram_freeze_check #(.ADDR_WIDTH(ADDR_WIDTH)) u_freeze_check (.*);
@@ -461,4 +515,13 @@ bind rxe_context_store rxe_save_request_check u_save_request_check (
                             g_arbiter[0].u_arbiter.last_lane}),
   .table_request_lane_mask(table_request_lane_mask),
   .table_lane_copy        (table_lane_copy)
+);
+
+bind rxe_context_store rxe_restore_request_check u_restore_request_check (
+  .core_clk             (core_clk),
+  .core_rst_n_sync      (core_rst_n_sync),
+  .restore_request_valid(restore_request_valid),
+  .restore_request_flow (restore_request_flow),
+  .restore_request_grant(restore_request_grant),
+  .restore_request      (restore_request)
 );

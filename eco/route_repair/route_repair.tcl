@@ -71,6 +71,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Moves the cell that now drives a load pin onto the load's location
+proc ::eco_place_at_load {load} {
+  set net [$load getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set location [[$load getInst] getLocation]
+      set driver [$iterm getInst]
+      $driver setLocation [lindex $location 0] [lindex $location 1]
+      $driver setPlacementStatus PLACED
+      return
+    }
+  }
+  error "eco: no driver found for [[$load getInst] getName]/[[$load getMTerm] getName]"
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -138,6 +153,12 @@ if {[env_var_exists_and_non_empty REPAIR_SETUP_SEQUENCE]} {
           continue
         }
         insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold_leftover
+        # The new cell goes onto its load's site, so that it drives a short
+        # wire and the original driver's wire ends at it as it ended at the
+        # load. Left where insert_buffer puts it, the cell gave 1.06 ns of
+        # slew at its input in top run 17. Detailed placement then
+        # legalizes it beside the load.
+        ::eco_place_at_load [sta::sta_to_db_pin $pin]
         incr inserted
       }
       puts "eco: hold leftovers, round $round, $inserted delay cells on [dict size $short] endpoints"

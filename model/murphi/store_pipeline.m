@@ -87,7 +87,7 @@ type
     flow  : flow_t;
   end;
 
-  -- save request as registered at the store, without the word
+  -- save or restore request as registered at the store, without the word
   request_t : record
     valid : boolean;
     flow  : flow_t;
@@ -103,6 +103,7 @@ type
     pointer            : array [bank_t] of lane_t;
     restore_turn       : bank_t;
     save_request       : array [lane_t] of request_t;
+    restore_request    : array [lane_t] of request_t;
     save_grant         : array [lane_t] of boolean;
     save_grant_delayed : array [lane_t] of boolean;
     save_grant_late    : array [lane_t] of boolean;
@@ -196,12 +197,12 @@ begin
        & !s.save_grant_late[l];
 end;
 
+-- The restore request is registered at the store from its next state, which leaves the
+-- port out while its grant is taken, registered and seen by the lane.
 function restore_port_ready(l : lane_t; b : bank_t) : boolean;
 begin
-  return restore_port_valid(l)
-       & bank_of(restore_port_flow(l)) = b
-       & !s.restore_grant[l]
-       & !s.lane[l].restore_grant_q;
+  return s.restore_request[l].valid
+       & bank_of(s.restore_request[l].flow) = b;
 end;
 
 procedure clear_load(var x : load_t);
@@ -239,6 +240,7 @@ begin
     s.lane[l].restore_grant_q := false;
     s.lane[l].record_sent_q := false;
     s.save_request[l].valid := false;
+    s.restore_request[l].valid := false;
     s.save_grant[l] := false;
     s.save_grant_delayed[l] := false;
     s.save_grant_late[l] := false;
@@ -468,6 +470,10 @@ begin
             n.save_grant[l] := true;
             n.pointer[bank] := l;
           elsif restore_port_ready(l, bank) then
+            if !restore_port_valid(l)
+               | restore_port_flow(l) != s.restore_request[l].flow then
+              error "restore request gone before its take";
+            end;
             if taken_restore then
               n.restore_turn := bank;
             else
@@ -491,6 +497,19 @@ begin
       n.save_request[j].flow := s.lane[j].save.flow;
     else
       undefine n.save_request[j].flow;
+    end;
+  end;
+
+  -- Restore request registers
+  for j : lane_t do
+    n.restore_request[j].valid := restore_port_valid(j)
+                                & !n.restore_grant[j]
+                                & !s.restore_grant[j]
+                                & !s.lane[j].restore_grant_q;
+    if n.restore_request[j].valid then
+      n.restore_request[j].flow := restore_port_flow(j);
+    else
+      undefine n.restore_request[j].flow;
     end;
   end;
 

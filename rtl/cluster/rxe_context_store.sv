@@ -126,15 +126,14 @@ module rxe_context_store (
   // ==========================================================================
   // A port taken in cycle t still shows its word in t+1 and t+2. The save
   // request is seen one cycle late, in t+1 to t+3, so a save port is left
-  // out for three cycles and a restore port for two.
+  // out for three cycles. The restore request is registered from its next
+  // state (below) and left out likewise.
   logic [3:0] save_grant_delayed;
   logic [3:0] save_grant_late;
   logic [3:0] restore_grant_delayed;
   logic [3:0] save_masked;
-  logic [3:0] restore_masked;
 
-  assign save_masked    = save_grant | save_grant_delayed | save_grant_late;
-  assign restore_masked = restore_request_grant | restore_grant_delayed;
+  assign save_masked = save_grant | save_grant_delayed | save_grant_late;
 
   // ==========================================================================
   // Bank arbiters
@@ -162,12 +161,6 @@ module rxe_context_store (
     assign bank_hold[bank] = sweep_active
                           || table_busy
                           || (flow_clear_valid && flow_clear_flow[0] == 1'(bank));
-
-    for (genvar lane = 0; lane < LANES; lane++) begin : g_request
-      assign restore_request[bank][lane] = restore_request_valid[lane]
-                                        && restore_request_flow[lane][0] == 1'(bank)
-                                        && !restore_masked[lane];
-    end
 
     assign refuse_restore[bank] = restore_conflict && restore_turn != 1'(bank);
 
@@ -435,6 +428,39 @@ module rxe_context_store (
       end else begin
         save_request_copy[bank] <= request_next;
         last_lane_copy[bank]    <= arbiter_last_lane_next[bank];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Registered restore requests
+  // ==========================================================================
+  // The restore request comes over the long wires from the lanes, so the
+  // arbiters read it from registers, as they read save requests. A request
+  // is taken at the earliest in the cycle after restore_request_valid rises
+  // (specification section 4.1). The lane holds its context and flow until
+  // it has seen the grant, so the take reads them from the port. A port
+  // taken in cycle t shows its request in t+1 and t+2, which the registers
+  // see in t+2 and t+3, so the next state leaves the port out while the
+  // grant is computed, registered and delayed.
+  logic [3:0] restore_masked_next;
+
+  assign restore_masked_next = restore_grant_next | restore_request_grant | restore_grant_delayed;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_restore_request
+    logic [3:0] request_next;
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      assign request_next[lane] = restore_request_valid[lane]
+                               && restore_request_flow[lane][0] == 1'(bank)
+                               && !restore_masked_next[lane];
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n_sync) begin
+        restore_request[bank] <= '0;
+      end else begin
+        restore_request[bank] <= request_next;
       end
     end
   end
