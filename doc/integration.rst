@@ -160,10 +160,15 @@ They count from the mean clock arrival at the cluster's registers.
    ``in_*``                                core_clk   470 ps       4.0 ns
    ``match_*``                             core_clk   590 ps       4.0 ns
    ``apb_*``                               apb_clk    4.0 ns       4.0 ns
-   ``scan_in[0:51]``, ``scan_out[0:51]``   core_clk   470 ps       4.0 ns
+   ``scan_in[0:51]``, ``scan_out[0:51]``   core_clk   470 ps (1)   4.0 ns
    ``scan_in[52]``, ``scan_out[52]``       apb_clk    4.0 ns       4.0 ns
    ``scan_en``, ``test_mode``              core_clk   held at 0    held at 1
    ======================================= ========== ============ ============
+
+(1) Outside shift mode the core chains' scan paths get eight core periods
+for setup, with hold at the same edge, as at the lane's own scan ports:
+they carry shift data only, and the chip samples ``scan_out[0:51]`` only
+while shifting (section 6).
 
 The minimum external delay is 0, so hold at the boundary must be met on
 the chip side. The reset pins are not timed against a clock edge. Their
@@ -290,7 +295,10 @@ stitching in the layout and is given by the netlist handed over. In the RTL
 the scan outputs are driven low.
 
 Shift is done with ``scan_en`` and ``test_mode`` high and both clocks at
-100 MHz, ``core_clk`` being driven from its pin. ``scan_en`` also opens
+100 MHz, ``core_clk`` being driven from its pin. In functional mode the
+scan outputs show the last flip-flop of each chain and are not timed for
+the 850 MHz clock, so the chip must sample them only while shifting, and
+may leave the scan inputs at any value. ``scan_en`` also opens
 every clock gate, and ``test_mode`` bypasses the reset synchronizers. The
 latest shift through every chain was checked on the routed lane of
 ``lane_route_5`` (12 chains) and the routed top of ``cluster_route_1`` (53

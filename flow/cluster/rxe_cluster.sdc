@@ -122,6 +122,23 @@ set_input_delay  {*}$core_reference -min 0            $core_scan_inputs
 set_output_delay {*}$core_reference -max $scan_budget $core_scan_outputs
 set_output_delay {*}$core_reference -min 0            $core_scan_outputs
 
+if {$cluster_mode ne "shift"} {
+  # As at the lane's own scan ports: the core chains' scan_in and scan_out
+  # carry shift data only, which moves on the 10 ns test clock, so outside
+  # shift mode their paths get eight core periods, and the hold check stays
+  # at the same edge. With scan_en low every scan flop takes D, and the
+  # testbench drives noise on every scan input in its functional runs, with
+  # every output checked. The chip samples scan_out only while shifting
+  # (integration notes, section 6). Top run 17 missed the func budget by
+  # 66.7 ps from lane 2's scan_out[3], whose view gives 707 ps from the
+  # lane's clock pin at the slow corner.
+  set chain_inputs  [lrange $core_scan_inputs 0 51]
+  set_multicycle_path -setup 8 -from $chain_inputs
+  set_multicycle_path -hold  7 -from $chain_inputs
+  set_multicycle_path -setup 8 -to   $core_scan_outputs
+  set_multicycle_path -hold  7 -to   $core_scan_outputs
+}
+
 set_input_delay  {*}$apb_reference -max 4000 [get_ports {scan_in[52]}]
 set_input_delay  {*}$apb_reference -min 0    [get_ports {scan_in[52]}]
 set_output_delay {*}$apb_reference -max 4000 [get_ports {scan_out[52]}]
