@@ -460,11 +460,13 @@ byte is fetched. ``beat_keep`` is never zero.
 ``restore_request_*``, ``save_*`` and ``record_*`` are held stable from a
 register while their valid is high. The cluster takes the word and pulses
 the grant (``restore_request_grant``, ``save_grant``, ``record_take``) one
-cycle later. The lane drops or replaces the word in the cycle after it
-sees the pulse. A word taken in cycle t is therefore still on the port in
-cycles t+1 and t+2, and the cluster ignores the port in both. The grant inputs are the one exception to
-registered inputs: each clears its valid flop through one gate, so that
-the valid is low in the cycle after the pulse. A lane offers at most one
+cycle later. The grant inputs are the one exception to registered inputs:
+each clears its valid flop through one gate, so that the valid is low in
+the cycle after the pulse. A word taken in cycle t is therefore still on
+the port in cycle t+1, and its valid is low in t+2. The cluster ignores
+the port in both cycles. The lane raises its next save at the earliest in
+t+4, because its save register is freed by its registered copy of the
+grant. A lane offers at most one
 record every three cycles.
 
 The cluster registers ``save_valid``, ``save_kind``, ``save_context`` and

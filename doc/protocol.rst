@@ -169,9 +169,9 @@ within the 8 cycles of the interface datasheet.
 The arbiter of each bank serves the four lanes in round-robin order, saves
 and restores alike. The lane after the last one served goes first, and
 within one lane the save port goes before the restore port. A port taken in
-cycle t is not considered in cycles t+1 and t+2, because the lane's
-registered inputs and outputs keep the old word on the port for those two
-cycles.
+cycle t is not considered in cycles t+1 and t+2, because the old word is
+still on the port in t+1, the cycle of the grant pulse, and the valid
+falls only in t+2.
 
 The save request (valid, kind, context and flow) reaches the arbiters
 through a register beside the store, which shows the old word one cycle

@@ -57,6 +57,10 @@ package rxe_bench_pkg;
   int     error_count = 0;
   bit     bench_done  = 1'b0;
 
+  // Save re-requests counted by the store check, when it is bound
+  bit     save_regrant_monitor = 1'b0;
+  int     save_regrants [4]    = '{default: 0};
+
   function automatic void fail(string text);
     if (bench_done) return;
     error_count++;

@@ -2323,14 +2323,30 @@ module rxe_cluster_tb;
     wait_idle(8000);
   endtask
 
-  // C1: 16-byte packets of flows of one bank, so saves and restores alternate
+  function automatic int close_saves();
+    int count;
+    count = 0;
+    foreach (save_regrants[lane]) count += save_regrants[lane];
+    return count;
+  endfunction
+
+  // C1: 16-byte packets of flows of one bank, so saves and restores alternate.
+  // Where the store check is bound, it counts saves raised within three
+  // cycles of the lane's last grant, and the case must make some.
   task automatic case_grant_port_spacing();
     int flows [20];
+    int earlier;
+    earlier = close_saves();
     for (int i = 0; i < 20; i++) flows[i] = new_flow(0);
     for (int round = 0; round < 3; round++) begin
       for (int i = 0; i < 20; i++) send(flows[i], 16, 1'b1, 1'b0);
     end
     wait_idle(8000);
+    if (save_regrant_monitor) begin
+      $display("model_cases: grant_port_spacing raised %0d saves within three cycles of a grant",
+               close_saves() - earlier);
+      if (close_saves() - earlier < 1) fail("grant_port_spacing: no save raised within three cycles of a grant");
+    end
   endtask
 
   // C5: new even and odd flows back to back, restored from both banks

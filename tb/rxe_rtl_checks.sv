@@ -461,6 +461,107 @@ module rxe_restore_request_check (
 endmodule
 
 // ============================================================================
+// Save words after a grant
+// ============================================================================
+// A lane can raise its next save within three cycles of the grant pulse,
+// while the store still masks the port and its registered copy. Each such
+// word is counted by its distance from the pulse, and every take must find
+// the registered request equal to the word on the port.
+module rxe_save_regrant_check (
+  input logic            core_clk,
+  input logic            core_rst_n_sync,
+  input logic [3:0]      save_valid,
+  input logic [3:0]      save_kind,
+  input logic [3:0][1:0] save_context,
+  input logic [3:0][8:0] save_flow,
+  input logic [3:0]      save_grant,
+  input logic [3:0]      save_grant_next,
+  input logic [3:0]      save_valid_q,
+  input logic [3:0]      save_kind_q,
+  input logic [3:0][1:0] save_context_q,
+  input logic [3:0][8:0] save_flow_q
+);
+
+  logic       armed = 1'b0;
+  logic [3:0] valid_last;
+  logic [3:0] grant_last;
+  logic [3:0] granted;
+  int         since_grant [4];
+  int         regrants    [4][1:3];
+
+  initial begin
+    rxe_bench_pkg::save_regrant_monitor = 1'b1;
+    for (int lane = 0; lane < 4; lane++) begin
+      since_grant[lane] = 8;
+      for (int distance = 1; distance <= 3; distance++) regrants[lane][distance] = 0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n_sync) armed <= 1'b1;
+  end
+
+  // Distance count
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n_sync) begin
+      valid_last <= '0;
+      grant_last <= '0;
+      for (int lane = 0; lane < 4; lane++) since_grant[lane] <= 8;
+    end else begin
+      valid_last <= save_valid;
+      grant_last <= save_grant;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (save_grant[lane]) since_grant[lane] <= 1;
+        else if (since_grant[lane] < 8) since_grant[lane] <= since_grant[lane] + 1;
+
+        if (save_valid[lane] && (!valid_last[lane] || grant_last[lane])
+            && since_grant[lane] >= 1 && since_grant[lane] <= 3) begin
+          regrants[lane][since_grant[lane]]++;
+          rxe_bench_pkg::save_regrants[lane]++;
+        end
+      end
+    end
+  end
+
+  // One take per word, from a registered request that matches the port
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n_sync) begin
+      granted <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (save_grant[lane]) granted[lane] <= 1'b1;
+        else if (!save_valid[lane]) granted[lane] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (armed && core_rst_n_sync) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        assert (!save_grant_next[lane]
+                || (save_valid[lane] && save_valid_q[lane] && save_kind_q[lane] == save_kind[lane]
+                    && save_context_q[lane] == save_context[lane] && save_flow_q[lane] == save_flow[lane]))
+          else $error("save of lane %0d taken against the port (valid %0d, registered flow %0d context %0d, port flow %0d context %0d)",
+                      lane, save_valid[lane], save_flow_q[lane], save_context_q[lane], save_flow[lane],
+                      save_context[lane]);
+        assert (!save_grant[lane] || (save_valid[lane] && !granted[lane]))
+          else $error("save grant of lane %0d without a word waiting (valid %0d, granted before %0d)",
+                      lane, save_valid[lane], granted[lane]);
+        assert (!(valid_last[lane] && !grant_last[lane] && !save_valid[lane]))
+          else $error("save word of lane %0d withdrawn without a grant", lane);
+      end
+    end
+  end
+
+  final begin
+    $display("save re-requests 1/2/3 cycles after the grant: lane 0 %0d/%0d/%0d, lane 1 %0d/%0d/%0d, lane 2 %0d/%0d/%0d, lane 3 %0d/%0d/%0d",
+             regrants[0][1], regrants[0][2], regrants[0][3], regrants[1][1], regrants[1][2], regrants[1][3],
+             regrants[2][1], regrants[2][2], regrants[2][3], regrants[3][1], regrants[3][2], regrants[3][3]);
+  end
+
+endmodule
+
+// ============================================================================
 // Bindings
 // ============================================================================
 bind rxe_lane_sram rxe_sram_freeze_check #(.ADDR_WIDTH(ADDR_WIDTH)) u_freeze_check (.*);
@@ -524,4 +625,19 @@ bind rxe_context_store rxe_restore_request_check u_restore_request_check (
   .restore_request_flow (restore_request_flow),
   .restore_request_grant(restore_request_grant),
   .restore_request      (restore_request)
+);
+
+bind rxe_context_store rxe_save_regrant_check u_save_regrant_check (
+  .core_clk       (core_clk),
+  .core_rst_n_sync(core_rst_n_sync),
+  .save_valid     (save_valid),
+  .save_kind      (save_kind),
+  .save_context   (save_context),
+  .save_flow      (save_flow),
+  .save_grant     (save_grant),
+  .save_grant_next(save_grant_next),
+  .save_valid_q   (save_valid_q),
+  .save_kind_q    (save_kind_q),
+  .save_context_q (save_context_q),
+  .save_flow_q    (save_flow_q)
 );
