@@ -256,6 +256,10 @@ signoff-cluster-repair:
 	  --out $(SIGNOFF_WORK)/rxe_cluster.repair
 	$(MAKE) --no-print-directory -j1 cluster-route-repair cluster-redo-gds \
 	  CLUSTER_CORES=$(SIGNOFF_CLUSTER_CORES) CLUSTER_REPAIR_SPEF_DIR=$(SIGNOFF_WORK)/rxe_cluster.repair/parasitics
+	signoff run signoff/rxe_cluster.toml --only parasitics -j $(SIGNOFF_CLUSTER_CORES) \
+	  --out $(SIGNOFF_WORK)/rxe_cluster.leaves
+	$(MAKE) --no-print-directory -j1 cluster-clock-leaves \
+	  CLUSTER_CORES=$(SIGNOFF_CLUSTER_CORES) CLUSTER_LEAF_SPEF_DIR=$(SIGNOFF_WORK)/rxe_cluster.leaves/parasitics
 
 # The lane's whole run is made during the top's repair, and its verdict is
 # kept in a file, because the top's run reads the lane's report.

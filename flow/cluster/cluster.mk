@@ -193,3 +193,31 @@ cluster-route-repair:
 	    RUN_LOG_NAME_STEM=5_6_route_apply_all ROUTE_APPLY_ALL_WIRES=1 || exit 1; \
 	fi
 	$(CLUSTER_REPAIR_ORFS) do-finish
+
+# ----------------------------------------------------------------------------
+# Slow clock leaves on the repaired top
+# ----------------------------------------------------------------------------
+# A leaf with a clock pin over CLOCK_LEAF_SLEW (ps) on sign-off's slow
+# parasitics gets its buffer at the centre of its flops, and the move goes
+# through the route repair's apply step and the final stages. Without such
+# a leaf the database stays as it is.
+CLUSTER_LEAF_SPEF_DIR ?=
+CLOCK_LEAF_SLEW       ?= 60
+CLOCK_LEAF_CHANGES     = $(CLUSTER_RESULTS)/5_7_clock_leaves.changes.tcl
+
+.PHONY: cluster-clock-leaves
+cluster-clock-leaves:
+	test -n "$(CLUSTER_LEAF_SPEF_DIR)"
+	rm -f $(CLOCK_LEAF_CHANGES)
+	$(CLUSTER_REPAIR_ORFS) run RUN_SCRIPT=$(CLUSTER_ROOT)/eco/clock_leaves/clock_leaves.tcl \
+	  RUN_LOG_NAME_STEM=5_7_clock_leaves CLOCK_LEAF_SPEF_DIR=$(CLUSTER_LEAF_SPEF_DIR) \
+	  CLOCK_LEAF_SLEW=$(CLOCK_LEAF_SLEW)
+	test -s $(CLOCK_LEAF_CHANGES)
+	if grep -q '^eco_place' $(CLOCK_LEAF_CHANGES); then \
+	  cp $(CLUSTER_RESULTS)/5_route.odb $(CLUSTER_RESULTS)/5_route.pre_leaves.odb && \
+	  rm -f $(ROUTE_APPLY_ACCESS_NETS) && \
+	  $(CLUSTER_REPAIR_ORFS) run RUN_SCRIPT=$(CLUSTER_ROOT)/eco/route_repair/route_apply.tcl \
+	    RUN_LOG_NAME_STEM=5_7_clock_leaves_apply ROUTE_APPLY_CHANGES=$(CLOCK_LEAF_CHANGES) && \
+	  $(CLUSTER_REPAIR_ORFS) do-finish && \
+	  $(CLUSTER_REPAIR_ORFS) do-gds; \
+	fi

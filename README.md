@@ -208,13 +208,17 @@ These were found by tests, probes or reading, and are not yet fixed.
   yet been through a routed sign-off run, so its DRC and routing cost are
   unknown. Top run 13's first detailed route was stopped for memory after
   its first pass (79 minutes, 23,761 markers) and started again.
-- No bench test has a lane raise a new save request within three cycles
-  of its grant, so a store whose save mask leaves out `save_grant_late`
-  passes every test and bound check (probe on commit 2f58fd0,
-  `save_select_1`).
-- The top's four core scan chains are full to 10 flops: the top holds
-  3,990 core flops against 4 chains of at most 1,000, and the chain ports
-  are fixed.
+- The lanes raise a new save request exactly three cycles after their
+  grant pulse and never sooner (a bound check counts 491 such requests in
+  `model_cases`, and the grant spacing case must make some), so the
+  store's t+2 mask term (`save_grant_delayed` in `save_masked_next`) is
+  never exercised: the bench passes with it removed. A store-level bench
+  with a lane model would be needed to reach it. The count and the case's
+  guard exist only in the assertion build (`make check-assertions`),
+  because sign-off's bench may not reach inside the design.
+- The top's four core scan chains are full to 14 flops: the top holds
+  3,986 core flops in chains of 997, 997, 997 and 995 (top run 18)
+  against 4 chains of at most 1,000, and the chain ports are fixed.
 - `flow/rxe_lane/report_stage.tcl` takes the register clock arrivals from
   a procedure of the installed sign-off command rather than its own.
 - The dispatcher's placement loop has little margin in the unit-level
