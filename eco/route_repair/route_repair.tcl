@@ -72,13 +72,18 @@ foreach inst [$block getInsts] {
 }
 
 # Moves the cell that now drives a load pin onto the load's location
+# A lane's pin is placed by its pin shape, since the lane's own location is
+# its corner (top run 18 put 29 delay cells there, up to 1.07 ns of slew).
 proc ::eco_place_at_load {load} {
   set net [$load getNet]
+  lassign [$load getAvgXY] found x y
+  if {!$found} {
+    lassign [[$load getInst] getLocation] x y
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set location [[$load getInst] getLocation]
       set driver [$iterm getInst]
-      $driver setLocation [lindex $location 0] [lindex $location 1]
+      $driver setLocation $x $y
       $driver setPlacementStatus PLACED
       return
     }
