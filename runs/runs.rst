@@ -120,6 +120,8 @@ store's registered save requests.
    `build_signoff_2`_       GDS           -79.2     -1,951.7   -17.1     0          0     --        --       --
    `save_select_1`_         global route  -112.9    -3,410.1   +5.1      0          --    4,251.7   34,286   53.0%
    `save_select_1`_         GDS           -106.9    -3,761.2   -31.2     0          0     --        --       --
+   `restore_register_1`_    global route  -0.1      -0.1       +20.0     0          --    4,054.9   31,883   52.9%
+   `restore_register_1`_    GDS           -0.5      -0.5       -2.3      0          0     --        --       --
    ======================== ============= ========= ========== ========= ========== ===== ========= ======== ============
 
 .. _cluster_place_1.rst: cluster_place_1.rst
@@ -140,6 +142,7 @@ store's registered save requests.
 .. _store_gate_enable_1: store_gate_enable_1.rst
 .. _build_signoff_2: build_signoff_1.rst
 .. _save_select_1: save_select_1.rst
+.. _restore_register_1: restore_register_1.rst
 
 The rows ``lane_route_4`` and ``cluster_route_1`` give the slack of their
 global route after repair and the detailed router's marker count after
@@ -162,6 +165,9 @@ The first row ``save_select_1`` is top run 17 at global route, on the RTL
 of commit 2f58fd0 and lane run 19's tree-stage views; the second is the
 same run after its route repair, with sign-off's setup and hold and the
 flow's final TNS.
+The rows ``restore_register_1`` are top run 18, on the RTL of commit
+6cb5ce5 and laid out on lane run 19's routed views, at global route and
+after its route repair, the second with sign-off's setup, TNS and hold.
 The row ``cluster_route_5`` is top run 14 routed, with the slack of the
 flow's final report on its extracted parasitics (sign-off read -85.3 ps and
 -36.8 ps) and cell count and area from its global route; the row
@@ -182,6 +188,7 @@ They are listed below.
    `throughput_1.rst`_         every lost cycle of the workload, and the window
    `select_replication_1.rst`_ high-fanout selects copied per group of loads in RTL
    `kit_update_1.rst`_         the kit update's scripts end to end on the lane's tree stage
+   `kit_update_2.rst`_         the kit update's repair on the routed lane of run 19
    =========================== ========================================================
 
 .. _rc_calibration_1.rst: rc_calibration_1.rst
@@ -190,3 +197,4 @@ They are listed below.
 .. _throughput_1.rst: throughput_1.rst
 .. _select_replication_1.rst: select_replication_1.rst
 .. _kit_update_1.rst: kit_update_1.rst
+.. _kit_update_2.rst: kit_update_2.rst

@@ -30,28 +30,35 @@ It took 3 h 32 min from synthesis to its views, with the top's column
 beside it. The lane comes from the stages of `make signoff` started one by
 one, not from one uninterrupted run.
 
-Top run 16 missed setup by 76.1 ps after its route repair, on the store's
-save word select, which was formed in the same cycle from the save grant
-registers at the lanes' ports, the save mask and the bank arbiter, and
-fanned out to 576 multiplexer bits. The store now forms that select beside
-each half bank from registered save requests and the arbiter's last lane,
-or copies of both (commit 2f58fd0, `save_select_1`). The top can hold at
-most 4,000 core scan flops, and now holds 3,990. On top run 17, built on
-that RTL, the save word path passes at global route, and the worst path
-is now lane 3's restore request through the bank arbiter into a bank's
-control clock gate (-112.9 ps on 43 endpoints). The top's route repair
-now makes threshold voltage swaps first, at a 40 ps margin and with the
-SLVT cells available, and puts a delay cell at each endpoint that hold
-repair leaves short. After its repair, top run 17 reads setup -106.9 ps
-on 55 endpoints from that restore request, hold -31.2 ps at the lanes'
-scan inputs, and 241 slew pins at the new hold cells, which were inserted
-without a location (`save_select_1`, section 7). The restore request is
-taken by the top in the cycle in which the lane drives it; the restore
-pipeline's two spare cycles allow it to be registered at the top, as the
-save request is.
+Top run 17 missed setup by 106.9 ps after its route repair, from lane 3's
+restore request, which the top took in the cycle in which the lane drove
+it, through the bank arbiter into a bank's access register. The store now
+registers each bank's restore requests beside its arbiter, as it does the
+save requests (commit 6cb5ce5, `restore_register_1`). A restore is taken
+in cycle 2 at the earliest and loaded in cycle 6, within the 8 cycles of
+the specification (section 4.1). The top's core scan ports now get eight
+core periods outside shift mode, as the lane's already did (commit
+d1b1b2d). Top run 18, built on that RTL and laid out on the routed lane's
+views from the start, reads -0.1 ps of setup and +20.0 ps of hold at
+global route (run 17: -112.9 ps), and routed with 0 markers in 63
+minutes. On sign-off's parasitics before its repair it reads setup
+-70.1 ps on 7 endpoints (lane 3's `packet_done` into the write data of
+bank 1's state SRAM, through one badly buffered wire), hold -32.2 ps on 28
+endpoints at the fast corner, 173 slew pins and 78.4 ps of clock pin slew
+on the 13 flops of one leaf; output setup, capacitance and port skew
+pass. The route repair estimates +6.8 ps of setup and +10.4 ps of hold
+with 654 new cells. After the repair (`top18_timing`), sign-off reads
+setup -0.5 ps on 1 endpoint and hold -2.3 ps on 3 endpoints at the fast
+corner; shift setup, output setup and port skew pass. Signal slew fails on
+104 pins and capacitance on 23, all at the repair's 29 hold leftover
+cells, which the repair had put at the lanes' corners, 188 um from the
+lane pins they drive (fixed in commit 468978d, not yet run). Clock pin
+slew fails at 79.0 ps on the 13 flops of one leaf, which the router took
+60 um round on M2 and M3; a clock leaf step (commit 2b319e7) moves the
+leaf's buffer to its flops and was started on this database.
 
-The whole sign-off run at the top, the top's DRC and the own checks were
-not run on these databases. The figures of top run 14 in the table below
+The whole sign-off run at the top, the top's DRC and the own checks other
+than flat timing were not run on run 18. The figures of top run 14 in the table below
 are the latest whole sign-off run at the top.
 
 Figures are from the commit that carries this README and the runs named,
@@ -72,12 +79,12 @@ whose records are in `runs/`.
 | lane utilization, start / routed | 54% / (figure) | 55.8% (lane run 15) / 60.4% (lane run 17) | `make check-floorplan`, `signoff run` |
 | lane SLVT share | at most 32% | 7.3% | lane run 17 (final report) |
 | lane cells, routed | about 24,000 planned | 42,943 | lane run 17 |
-| top setup / hold, sign-off, all modes and corners | WNS 0 | -106.9 ps (55 endpoints, SS) / -31.2 ps (13 endpoints, FF); output setup -66.7 ps | `signoff run --only parasitics,slack,clocks,electrical`, top run 17 after its route repair (`save_select_1`, `top17_timing`); run 16: -76.1 / -17.1 ps |
-| top setup / hold at global route, fitted wire RC | (guide) | -112.9 ps (43 endpoints) / +5.1 ps | top run 17 on RTL 2f58fd0 (`save_select_1`); run 15: -10.5 ps |
-| top signal / clock slew | 320 ps / 60 ps at typical | 1.06 ns (241 pins, SS) / 104.8 ps (13 pins) | `top17_timing`, top run 17; run 16: 7 pins / 79.5 ps |
+| top setup / hold, sign-off, all modes and corners | WNS 0 | -0.5 ps (1 endpoint, SS) / -2.3 ps (3 endpoints, FF); output setup passes | `signoff run --only parasitics,slack,clocks,electrical`, top run 18 after its route repair (`restore_register_1`, `top18_timing`); run 17: -106.9 / -31.2 ps |
+| top setup / hold at global route, fitted wire RC | (guide) | -0.1 ps (1 endpoint) / +20.0 ps | top run 18 on RTL 6cb5ce5, laid out on the routed lane's views (`restore_register_1`); run 17: -112.9 ps / +5.1 ps |
+| top signal / clock slew | 320 ps / 60 ps at typical | 1.065 ns (104 pins, SS, all at hold leftover cells) / 79.0 ps (13 pins); capacitance 23 pins | `top18_timing`, top run 18 after its route repair; before it 173 pins / 78.4 ps; run 17: 241 pins / 104.8 ps |
 | top global-route overflow | 0 | 0 | top runs 14 and 15 |
 | top setup / hold, routed, final report | (guide) | -86.8 ps / -51.1 ps | top run 14, flow's final report |
-| top detailed route | no marker | 0 in the router's count (2 h 3 min on 8 threads) and in sign-off's routing check | top run 14 |
+| top detailed route | no marker | 0 in the router's count (63 min on 10 threads; the repair's apply 53 min on its third attempt) | top run 18; sign-off's routing check last run on top run 14 |
 | top DRC / LVS | limits of `signoff/` | DRC: not run to its end (stopped after 2.5 h; run 11: 2 markers, M4.S.2) / LVS: pass | `signoff run`, top run 14 merged with lane run 17 before its repair |
 | top power, workload | (figure) | 142.7 mW | `signoff run`, top run 14 |
 | top static IR drop | 1.4% (top share of 2%) | 1.08% VDD, 1.13% VSS; with the lane's 0.40%, 1.53% in all | `signoff run`, top run 14 |
@@ -88,16 +95,17 @@ whose records are in `runs/`.
 | channels between lanes | at most 12 um | 10.8 um | `make check-targets` |
 | kit update, whole (bans and 1.12x M1-M7 capacitance) | ECO sign-off at unchanged limits | -94.4 ps before repair, -0.9 ps after the ECO repair (lane, global route) | run `lane_trial_update_1` |
 | kit update, 1.12x M1-M7 capacitance alone, routed lane | within the 30 ps update margin | -55.4 ps (-19.9 to -75.3 ps at SS), all on the lane freeze path; run 13: -75.0 ps | run `lane_trial_extraction_3`, lane run 15 |
-| kit update, banned instances | 0 at both levels | lane tree stage: 14,318 before, 0 after; no routed level yet | `make check-banned` in `kit_update_1` |
+| kit update, banned instances | 0 at both levels | routed lane run 19: 14,377 before, 0 after the repair; lane tree stage: 14,318 before, 0 after | `make lane-kit-update-repair` (`kit_update_2`), `make check-banned` in `kit_update_1` |
 | kit update, whole ECO on the lane tree stage | ECO sign-off at unchanged limits | -70.4 ps before, +8.5 ps after (placement estimates); -308.6 ps to -64.3 ps on global routes | `make lane-kit-update-trial`, `kit_update_1` |
+| kit update repair on the routed lane | ECO sign-off at unchanged limits | setup -36.0 ps before the repair, +6.2 ps after it, hold +10.1 ps (scaled extraction, the repair session's own timing); the route of its 27,834 changed nets not finished | `make lane-kit-update-repair` on lane run 19 (`kit_update_2`) |
 | no unknown control output after reset | none | none (Icarus, four-state) | `make check-xstate` |
-| RTL assertions in the cluster bench (freeze, macro enables, staging, read-back, sweep, restore within 8 cycles) | every run passes | 12 of 12 runs | `make check-assertions`, at commit 2f58fd0 |
+| RTL assertions in the cluster bench (freeze, macro enables, staging, read-back, sweep, restore within 8 cycles) | every run passes | 12 of 12 runs | `make check-assertions`, at commits 6cb5ce5 and e60649e |
 | scan shift through every chain | all chains intact | lane 12 chains, 0 wrong bits (routed, lane run 13); cluster 53 chains, 0 wrong bits (routed, run 11) | `make check-scan-shift` |
 | rated throughput | 4,000 bytes per 1,000 cycles | 4,000 | bench `test=workload` (`throughput_1`) |
-| 4-byte packets of one bank / mixed short packets | 2,000 / 1,815 bytes per 1,000 cycles (specification, section 5.2), each within 5% | 2,006 / 1,815 | bench `test=short_packets` |
+| 4-byte packets of one bank / mixed short packets | 2,000 / 1,925 bytes per 1,000 cycles (specification, section 5.2), each within 5% | 2,000 / 1,925 | bench `test=short_packets`, commit 6cb5ce5 |
 | 1,500-byte packets | about 0.3 bytes per cycle | 0.290 | bench `test=long_packets` |
-| mutants, all / control | 85% / 70% | cluster 29 of 30, 19 of 20; lane 30 of 30, 20 of 20; another draw (`--seed 2`): cluster 26 of 30, 20 of 20, lane 30 of 30, 19 of 20 | `signoff run --only mutants`, both levels and both draws, at commit 387fe37; cluster again at commits c06eb56 and 2f58fd0: 29 of 30, 19 of 20, survivors 19 and 90 as listed below |
-| coverage, lines / branches | 90% / 90% | lane 99.4% / 99.5%, cluster 99.8% / 99.6% | `signoff --only coverage`, at commit eddaf46; cluster the same at commits c06eb56 and 2f58fd0 |
+| mutants, all / control | 85% / 70% | cluster 29 of 30, 19 of 20; lane 30 of 30, 20 of 20; another draw (`--seed 2`): cluster 26 of 30, 20 of 20, lane 30 of 30, 19 of 20 | `signoff run --only mutants`, both levels and both draws, at commit 387fe37; cluster again at commits c06eb56, 2f58fd0 and 6cb5ce5: 29 of 30, 19 of 20, survivors 19 and 90 as listed below |
+| coverage, lines / branches | 90% / 90% | lane 99.4% / 99.5%, cluster 99.8% / 99.6% | `signoff --only coverage`, at commit eddaf46; cluster the same at commits c06eb56, 2f58fd0 and 6cb5ce5 |
 | flat timing across the hierarchy | WNS 0, both modes and corners | func slow -124.7 ps (67 endpoints), func fast hold -8.5 ps, shift fast hold -8.8 ps, shift slow pass | `make check-flat-timing` on lane run 17 before its repair and top run 14 |
 
 The SRAMs have typical views only, so every figure on a path through an
