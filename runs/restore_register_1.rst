@@ -187,9 +187,25 @@ started on this database.
 6. Not run
 ==========
 
-On run 18: the whole sign-off run, DRC, LVS, IR drop, power and the
-project's scan shift, four-state and target checks. The flat timing check
-was started on the repaired database with lane run 19.
+Flat timing (``make check-flat-timing``) on the repaired top with lane
+run 19's netlist and parasitics::
+
+   func  slow   FLAT FAIL setup_wns -176.3 ps   (37 endpoints, hold +26.5 ps)
+   shift slow   FLAT PASS                        (setup +15.9 ps, hold +26.5 ps)
+   func  fast   FLAT PASS                        (hold +0.6 ps)
+   shift fast   FLAT PASS                        (hold +6.8 ps)
+
+The func slow miss runs from the dispatcher's ``beat_data[21]`` through
+``hold_leftover24896`` (605 ps, driving the wire from the lane's corner to
+its pin) into lane 0's input buffer, where the lane's own hold cells then
+take 423 ps on the slow edge. The sign-off check of the top alone reads
+the same paths through the lane's timing view at -0.5 ps.
+
+The clock leaf step started on the repaired database was killed by the
+kernel for memory (22.6 GB) while the kit update's route of the lane
+(21.9 GB) and a flat timing session ran beside it, so its move is not
+made or timed. Not run on run 18: the whole sign-off run, DRC, LVS, IR
+drop, power and the project's scan shift, four-state and target checks.
 
 The picture is the routed top of run 18 as a cell-density map
 (``make cluster-picture`` on its final database).

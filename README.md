@@ -57,8 +57,14 @@ slew fails at 79.0 ps on the 13 flops of one leaf, which the router took
 60 um round on M2 and M3; a clock leaf step (commit 2b319e7) moves the
 leaf's buffer to its flops and was started on this database.
 
-The whole sign-off run at the top, the top's DRC and the own checks other
-than flat timing were not run on run 18. The figures of top run 14 in the table below
+Flat timing across the hierarchy (`make check-flat-timing`, lane run 19
+and top run 18 repaired) passes in shift mode at both corners and in func
+mode at the fast corner (hold +0.6 ps), and fails func setup at the slow
+corner by 176.3 ps on 37 endpoints, through the same misplaced hold
+leftover cells. The clock leaf step on run 18 was killed for memory (22.6
+GB, beside the kit update's route of the lane and a flat timing session)
+and has no result. The whole sign-off run at the top, the top's DRC and
+the own checks other than flat timing were not run on run 18. The figures of top run 14 in the table below
 are the latest whole sign-off run at the top.
 
 Figures are from the commit that carries this README and the runs named,
