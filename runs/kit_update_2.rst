@@ -38,5 +38,16 @@ of lane run 15 measured, and the repair recovers it with 49 new and 42
 resized cells. The 13,111 resizes and 1,170 decompositions change the pin
 shapes of most cells, so 27,834 nets lose their wires, and the route of
 the changed nets (``make lane-kit-update-route``) is nearly a whole
-detailed route. On 4 threads beside the top's repair, its first pass
-left 27,082 markers after 70 minutes.
+detailed route: 33,962 nets, 4 h 10 min on 4 threads beside the top's
+repair, first pass 27,082 markers, last 0. The final database holds 0
+banned instances among 44,330 cells (``make check-banned``, BANNED PASS).
+
+The flow's final report of the routed update, on the scaled extraction,
+reads setup -160.56 ps (TNS -1,945.6 ps), against +6.2 ps estimated by the
+repair on the wires of the base lane. The worst path starts at the context
+port's ``record_sent_context_q[0]`` and ends at its ``save_active[65]``,
+through two buffers of 17 and 25 loads. The repair timed the changed nets
+on the base lane's routes, and almost every net was then routed again, so
+one repair round on placement estimates does not carry over. A second
+repair round on the routed update's own extraction was not run, and
+neither was the sign-off of ``rxe_lane_eco``.

@@ -101,9 +101,9 @@ whose records are in `runs/`.
 | channels between lanes | at most 12 um | 10.8 um | `make check-targets` |
 | kit update, whole (bans and 1.12x M1-M7 capacitance) | ECO sign-off at unchanged limits | -94.4 ps before repair, -0.9 ps after the ECO repair (lane, global route) | run `lane_trial_update_1` |
 | kit update, 1.12x M1-M7 capacitance alone, routed lane | within the 30 ps update margin | -55.4 ps (-19.9 to -75.3 ps at SS), all on the lane freeze path; run 13: -75.0 ps | run `lane_trial_extraction_3`, lane run 15 |
-| kit update, banned instances | 0 at both levels | routed lane run 19: 14,377 before, 0 after the repair; lane tree stage: 14,318 before, 0 after | `make lane-kit-update-repair` (`kit_update_2`), `make check-banned` in `kit_update_1` |
+| kit update, banned instances | 0 at both levels | routed lane run 19: 14,377 before, 0 of 44,330 after the update's route; lane tree stage: 14,318 before, 0 after | `make lane-kit-update-repair` (`kit_update_2`), `make check-banned` in `kit_update_1` |
 | kit update, whole ECO on the lane tree stage | ECO sign-off at unchanged limits | -70.4 ps before, +8.5 ps after (placement estimates); -308.6 ps to -64.3 ps on global routes | `make lane-kit-update-trial`, `kit_update_1` |
-| kit update repair on the routed lane | ECO sign-off at unchanged limits | setup -36.0 ps before the repair, +6.2 ps after it, hold +10.1 ps (scaled extraction, the repair session's own timing); the route of its 27,834 changed nets not finished | `make lane-kit-update-repair` on lane run 19 (`kit_update_2`) |
+| kit update on the routed lane | ECO sign-off at unchanged limits | setup -36.0 ps before the repair, +6.2 ps after it (the repair session's own timing); routed again (33,962 nets, 0 markers, 0 banned cells): -160.6 ps, TNS -1,945.6 ps (flow's final report, scaled extraction); no sign-off yet | `make lane-kit-update-repair lane-kit-update-route` on lane run 19 (`kit_update_2`) |
 | no unknown control output after reset | none | none (Icarus, four-state) | `make check-xstate` |
 | RTL assertions in the cluster bench (freeze, macro enables, staging, read-back, sweep, restore within 8 cycles) | every run passes | 12 of 12 runs | `make check-assertions`, at commits 6cb5ce5 and e60649e |
 | scan shift through every chain | all chains intact | lane 12 chains, 0 wrong bits (routed, lane run 13); cluster 53 chains, 0 wrong bits (routed, run 11) | `make check-scan-shift` |
