@@ -46,7 +46,8 @@ ORFS_CLUSTER_ECO     = $(CLUSTER_ORFS) WORK_HOME=$(CLUSTER_ECO_WORK) $(KIT_UPDAT
                        KIT_UPDATE_SDC=$(KIT_UPDATE_ROOT)/flow/cluster/func.sdc \
                        RXE_LANE_VIEWS=$(LANE_ECO_VIEWS) RXE_LANE_GDS=$(LANE_ECO_RESULTS)/6_final.gds
 
-.PHONY: kit-update-rules kit-update-bans lane-kit-update lane-kit-update-repair lane-kit-update-route lane-eco-views \
+.PHONY: kit-update-rules kit-update-bans lane-kit-update lane-kit-update-repair lane-kit-update-second-repair \
+        lane-kit-update-route lane-eco-views \
         cluster-kit-update cluster-kit-update-repair cluster-kit-update-route check-banned kit-update-faults
 
 # ============================================================================
@@ -130,16 +131,38 @@ define kit_update_route
 	$(1) do-gds
 endef
 
+# $(1) ORFS command, $(2) results, $(3) reports, $(4) folder of the first
+# round. The route of the changed nets draws most nets again, so the first
+# repair's timing on the frozen wires does not hold after it. The second
+# round starts from the first round's routed database, repairs on its own
+# scaled extraction and routes the nets that it changes. The first round's
+# database and reports are kept in $(4).
+define kit_update_second_repair
+	@test -f $(2)/6_final.odb || { echo "kit update: no routed first round $(2)/6_final.odb"; exit 1; }
+	rm -rf $(4)
+	mkdir -p $(4)
+	cp $(2)/6_final.odb $(2)/6_final.sdc $(2)/1_2_yosys.v $(4)/
+	cp $(3)/5_5_kit_update* $(3)/6_finish.rpt $(4)/
+	$(call kit_update_repair,$(1),$(4)/6_final.odb,$(2),$(3))
+endef
+
 # ============================================================================
 # Lane
 # ============================================================================
 
-# The repair and the route can also be run apart, the route on the last
+LANE_ECO_FIRST_ROUND = $(LANE_ECO_WORK)/first_round
+
+# The repairs and the routes can also be run apart, each route on the last
 # repair's change script
 lane-kit-update: kit-update-proof kit-update-rules
 	$(call kit_update_repair,$(ORFS_LANE_ECO),$(LANE_ECO_START),$(LANE_ECO_RESULTS),$(LANE_ECO_REPORTS))
 	$(call kit_update_route,$(ORFS_LANE_ECO),$(LANE_ECO_RESULTS))
+	$(call kit_update_second_repair,$(ORFS_LANE_ECO),$(LANE_ECO_RESULTS),$(LANE_ECO_REPORTS),$(LANE_ECO_FIRST_ROUND))
+	$(call kit_update_route,$(ORFS_LANE_ECO),$(LANE_ECO_RESULTS))
 	$(CHECK_BANNED) $(LANE_ECO_RESULTS)/6_final.odb
+
+lane-kit-update-second-repair: kit-update-proof kit-update-rules
+	$(call kit_update_second_repair,$(ORFS_LANE_ECO),$(LANE_ECO_RESULTS),$(LANE_ECO_REPORTS),$(LANE_ECO_FIRST_ROUND))
 
 lane-kit-update-repair: kit-update-proof kit-update-rules
 	$(call kit_update_repair,$(ORFS_LANE_ECO),$(LANE_ECO_START),$(LANE_ECO_RESULTS),$(LANE_ECO_REPORTS))
