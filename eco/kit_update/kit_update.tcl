@@ -179,6 +179,49 @@ set_dont_use [get_lib_cells $banned]
 # every change is a new buffer or a new size
 set moves {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
 repair_design -slew_margin 15 -cap_margin 10
+
+# repair_design buffers a net by its placement estimate, so a routed net
+# that went far round keeps its extracted slew. In the first round's route,
+# wire13811 drove 300 um of wire to a load 140 um away (623 ps at the load).
+# Each load pin still over the limit gets a buffer halfway between it and
+# its driver, and both halves are estimated and routed again.
+proc ::kit_update_slew_loads {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set names {}
+  foreach line [split $text \n] {
+    if {[string match "*(VIOLATED)*" $line]} {
+      lappend names [lindex $line 0]
+    }
+  }
+  return $names
+}
+
+set split 0
+foreach name [::kit_update_slew_loads] {
+  set pin [sta::find_pin $name]
+  if {[sta::pin_direction $pin] ne "input"} {
+    continue
+  }
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found load_x load_y
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pin -buffer_name slew_split
+  set buffer [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+  $buffer setLocation [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]
+  $buffer setPlacementStatus PLACED
+  incr split
+}
+puts "kit update: $split routed nets split for slew"
+if {$split} {
+  ::kit_update_parasitics [::kit_update_changed_nets]
+  ::kit_update_report "after slew splits, changed nets estimated from placement"
+}
+
 repair_timing -setup -setup_margin 10 -repair_tns 100 {*}$moves
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$moves
 
@@ -321,6 +364,7 @@ dict with ban_totals {
 }
 dict with change_counts {
   puts $summary [format "%-34s %7d" "cells inserted by the repair" $repair_inserted]
+  puts $summary [format "%-34s %7d" "routed nets split for slew" $::split]
   puts $summary [format "%-34s %7d" "cells resized by the repair" $repair_resized]
   puts $summary [format "%-34s %7d" "new cells in the change script" $new]
   puts $summary [format "%-34s %7d" "resized cells in the change script" $resized]
