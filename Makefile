@@ -219,9 +219,10 @@ SIGNOFF_WORK          ?= $(CURDIR)/build/signoff
 SIGNOFF_LANE_CORES    ?= 8
 SIGNOFF_CLUSTER_CORES ?= 6
 
-.PHONY: signoff signoff-build signoff-build-lane signoff-build-cluster signoff-cluster-repair \
+.PHONY: signoff signoff-build signoff-build-lane signoff-build-cluster signoff-cluster-repair signoff-eco \
+        signoff-eco-lane signoff-eco-run-lane signoff-eco-cluster signoff-eco-checks \
         signoff-run signoff-run-lane signoff-run-cluster signoff-checks
-signoff: signoff-build signoff-run signoff-checks
+signoff: signoff-build signoff-run signoff-checks signoff-eco
 
 # The route repairs read the parasitics that sign-off extracts from the
 # routed database before them. The top's repair reads the routed lane's
@@ -278,6 +279,37 @@ signoff-run: signoff-run-cluster
 signoff-checks:
 	$(MAKE) --no-print-directory -k check-xstate check-scan-shift check-assertions check-targets \
 	  check-flat-timing
+
+# The kit update on the signed-off databases: the lane in two rounds and its
+# views, then the top on them beside the lane's sign-off run, and the top's
+# run last, because it reads the lane's report
+SIGNOFF_ECO_LANE_RESULTS    = $(CURDIR)/build/rxe_lane_eco/results/asap7/rxe_lane/base
+SIGNOFF_ECO_CLUSTER_RESULTS = $(CURDIR)/build/rxe_cluster_eco/results/asap7/rxe_cluster/base
+
+signoff-eco: signoff-eco-lane
+	$(MAKE) --no-print-directory -j2 signoff-eco-run-lane signoff-eco-cluster
+	test -s $(SIGNOFF_WORK)/rxe_lane_eco.status
+	test $$(cat $(SIGNOFF_WORK)/rxe_lane_eco.status) -eq 0
+	$(MAKE) --no-print-directory -k signoff-eco-checks
+
+signoff-eco-lane:
+	$(MAKE) --no-print-directory -j1 lane-kit-update lane-eco-views KIT_UPDATE_THREADS=$(SIGNOFF_LANE_CORES)
+
+signoff-eco-run-lane:
+	rm -f $(SIGNOFF_WORK)/rxe_lane_eco.status
+	signoff run signoff/rxe_lane_eco.toml -j $(SIGNOFF_LANE_CORES) --out $(SIGNOFF_WORK)/rxe_lane_eco; \
+	  echo $$? > $(SIGNOFF_WORK)/rxe_lane_eco.status
+
+signoff-eco-cluster:
+	$(MAKE) --no-print-directory -j1 cluster-kit-update KIT_UPDATE_THREADS=$(SIGNOFF_CLUSTER_CORES)
+	signoff run signoff/rxe_cluster_eco.toml -j $(SIGNOFF_CLUSTER_CORES) --out $(SIGNOFF_WORK)/rxe_cluster_eco
+
+signoff-eco-checks:
+	$(MAKE) --no-print-directory check-banned
+	$(MAKE) --no-print-directory check-flat-timing FLAT_WORK=$(CURDIR)/build/checks/flat_eco \
+	  FLAT_LANE_NETLIST=$(SIGNOFF_ECO_LANE_RESULTS)/6_final.v FLAT_LANE_SPEF=$(SIGNOFF_ECO_LANE_RESULTS)/6_final.spef \
+	  FLAT_CLUSTER_NETLIST=$(SIGNOFF_ECO_CLUSTER_RESULTS)/6_final.v \
+	  FLAT_CLUSTER_SPEF=$(SIGNOFF_ECO_CLUSTER_RESULTS)/6_final.spef
 
 # ============================================================================
 # Continuous integration

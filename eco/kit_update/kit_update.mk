@@ -48,7 +48,8 @@ ORFS_CLUSTER_ECO     = $(CLUSTER_ORFS) WORK_HOME=$(CLUSTER_ECO_WORK) $(KIT_UPDAT
 
 .PHONY: kit-update-rules kit-update-bans lane-kit-update lane-kit-update-repair lane-kit-update-second-repair \
         lane-kit-update-route lane-eco-views \
-        cluster-kit-update cluster-kit-update-repair cluster-kit-update-route check-banned kit-update-faults
+        cluster-kit-update cluster-kit-update-repair cluster-kit-update-second-repair cluster-kit-update-route \
+        check-banned kit-update-faults
 
 # ============================================================================
 # Scaled wire models
@@ -228,13 +229,21 @@ lane-kit-update-trial:
 # Top
 # ============================================================================
 
-# The top is repaired on the updated lane's views and merged with its GDS
+CLUSTER_ECO_FIRST_ROUND = $(CLUSTER_ECO_WORK)/first_round
+
+# The top is repaired on the updated lane's views and merged with its GDS,
+# in two rounds as the lane
 cluster-kit-update: kit-update-proof kit-update-rules
 	@test -s $(LANE_ECO_VIEWS)/README.txt || { echo "kit update: no updated lane views in $(LANE_ECO_VIEWS); run make lane-eco-views first"; exit 1; }
 	@test -s $(LANE_ECO_RESULTS)/6_final.gds || { echo "kit update: no updated lane GDS $(LANE_ECO_RESULTS)/6_final.gds; run make lane-kit-update first"; exit 1; }
 	$(call kit_update_repair,$(ORFS_CLUSTER_ECO),$(CLUSTER_ECO_START),$(CLUSTER_ECO_RESULTS),$(CLUSTER_ECO_REPORTS))
 	$(call kit_update_route,$(ORFS_CLUSTER_ECO),$(CLUSTER_ECO_RESULTS))
+	$(call kit_update_second_repair,$(ORFS_CLUSTER_ECO),$(CLUSTER_ECO_RESULTS),$(CLUSTER_ECO_REPORTS),$(CLUSTER_ECO_FIRST_ROUND))
+	$(call kit_update_route,$(ORFS_CLUSTER_ECO),$(CLUSTER_ECO_RESULTS))
 	$(CHECK_BANNED) $(CLUSTER_ECO_RESULTS)/6_final.odb
+
+cluster-kit-update-second-repair: kit-update-proof kit-update-rules
+	$(call kit_update_second_repair,$(ORFS_CLUSTER_ECO),$(CLUSTER_ECO_RESULTS),$(CLUSTER_ECO_REPORTS),$(CLUSTER_ECO_FIRST_ROUND))
 
 cluster-kit-update-repair: kit-update-proof kit-update-rules
 	@test -s $(LANE_ECO_VIEWS)/README.txt || { echo "kit update: no updated lane views in $(LANE_ECO_VIEWS); run make lane-eco-views first"; exit 1; }
