@@ -304,8 +304,16 @@ signoff-eco-cluster:
 	$(MAKE) --no-print-directory -j1 cluster-kit-update KIT_UPDATE_THREADS=$(SIGNOFF_CLUSTER_CORES)
 	signoff run signoff/rxe_cluster_eco.toml -j $(SIGNOFF_CLUSTER_CORES) --out $(SIGNOFF_WORK)/rxe_cluster_eco
 
+# The update leaves the RTL as it is, so the four-state check of the base
+# levels stands for it
 signoff-eco-checks:
 	$(MAKE) --no-print-directory check-banned
+	python3 checks/check_scan_shift.py --work $(CURDIR)/build/checks/scan_eco \
+	  --lane-odb $(SIGNOFF_ECO_LANE_RESULTS)/6_final.odb --cluster-odb $(SIGNOFF_ECO_CLUSTER_RESULTS)/6_final.odb
+	openroad -python -no_splash checks/check_targets.py \
+	  --lane-odb $(SIGNOFF_ECO_LANE_RESULTS)/6_final.odb --cluster-odb $(SIGNOFF_ECO_CLUSTER_RESULTS)/6_final.odb \
+	  --lane-lef $(LANE_ECO_VIEWS)/rxe_lane.lef \
+	  --lane-signoff $(SIGNOFF_WORK)/rxe_lane_eco --cluster-signoff $(SIGNOFF_WORK)/rxe_cluster_eco
 	$(MAKE) --no-print-directory check-flat-timing FLAT_WORK=$(CURDIR)/build/checks/flat_eco \
 	  FLAT_LANE_NETLIST=$(SIGNOFF_ECO_LANE_RESULTS)/6_final.v FLAT_LANE_SPEF=$(SIGNOFF_ECO_LANE_RESULTS)/6_final.spef \
 	  FLAT_CLUSTER_NETLIST=$(SIGNOFF_ECO_CLUSTER_RESULTS)/6_final.v \

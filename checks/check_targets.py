@@ -3,7 +3,6 @@
 # ============================================================================
 
 import argparse
-import glob
 import json
 import os
 import pathlib
@@ -125,15 +124,15 @@ def lef_size(path, macro):
     return float(match.group(1)), float(match.group(2))
 
 
-def ir_figure(pattern):
-    reports = sorted(glob.glob(str(ROOT / pattern)), key=os.path.getmtime, reverse=True)
-    for path in reports:
-        try:
-            figures = json.load(open(path)).get("figures", {})
-        except (OSError, ValueError):
-            stop(f"cannot read {path}")
-        if "ir_drop_pct" in figures:
-            return float(figures["ir_drop_pct"]), path
+def ir_figure(path):
+    if not path.exists():
+        return None, None
+    try:
+        figures = json.load(open(path)).get("figures", {})
+    except (OSError, ValueError):
+        stop(f"cannot read {path}")
+    if "ir_drop_pct" in figures:
+        return float(figures["ir_drop_pct"]), path
     return None, None
 
 
@@ -228,6 +227,8 @@ def main():
     parser.add_argument("--lane-odb", type=pathlib.Path)
     parser.add_argument("--cluster-odb", type=pathlib.Path)
     parser.add_argument("--lane-lef", type=pathlib.Path, default=ROOT / "build/rxe_lane/abstract/rxe_lane.lef")
+    parser.add_argument("--lane-signoff", type=pathlib.Path, default=ROOT / "build/signoff/rxe_lane")
+    parser.add_argument("--cluster-signoff", type=pathlib.Path, default=ROOT / "build/signoff/rxe_cluster")
     arguments = parser.parse_args()
 
     lane_settings = read_config(arguments.lane_config)
@@ -315,10 +316,11 @@ def main():
            " ".join(sorted(supplies, key=layer_number)))
 
     # Static drop of both levels together
-    lane_drop, lane_report = ir_figure("build/signoff/rxe_lane*/report.json")
-    cluster_drop, cluster_report = ir_figure("build/signoff/rxe_cluster*/report.json")
+    lane_drop, lane_report = ir_figure(arguments.lane_signoff / "report.json")
+    cluster_drop, cluster_report = ir_figure(arguments.cluster_signoff / "report.json")
     if lane_drop is None or cluster_drop is None:
-        missing = " and ".join(name for name, drop in (("rxe_lane", lane_drop), ("rxe_cluster", cluster_drop))
+        missing = " and ".join(str(folder) for folder, drop in ((arguments.lane_signoff, lane_drop),
+                                                               (arguments.cluster_signoff, cluster_drop))
                                if drop is None)
         report(False, "IR drop both levels", f"no signoff ir_drop_pct for {missing} yet")
     else:
