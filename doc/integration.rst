@@ -437,10 +437,10 @@ databases of both levels and its extraction rules with 1.12 times the M1 to
 M7 capacitance. ``HANDOFF_SOURCE=base`` takes the base levels and the kit's
 own rules.
 
-No view set has been built yet. The kit update has not been applied to a
-routed database at either level (``kit_update_1`` ran on the lane's clock
-tree stage), so its views do not exist at either level, and no record in
-``runs/`` holds views built from the base levels. Nothing in this sheet is
+The views of the kit update have not been built, because neither updated
+level is signed off yet. ``make handoff-lane HANDOFF_SOURCE=base`` built
+the 11 views of the base lane (lane run 19) in 20 minutes on one thread;
+the cluster's base views were not built. Nothing in this sheet is
 measured on the kit update's views.
 
 The lane LEF has the outline of 112.176 by 188.46 um, its signal pins on

@@ -122,6 +122,7 @@ store's registered save requests.
    `save_select_1`_         GDS           -106.9    -3,761.2   -31.2     0          0     --        --       --
    `restore_register_1`_    global route  -0.1      -0.1       +20.0     0          --    4,054.9   31,883   52.9%
    `restore_register_1`_    GDS           -0.5      -0.5       -2.3      0          0     --        --       --
+   `top_route_repair_2`_    GDS           +13.4     0.0        -1.4      0          0     --        --       --
    ======================== ============= ========= ========== ========= ========== ===== ========= ======== ============
 
 .. _cluster_place_1.rst: cluster_place_1.rst
@@ -143,6 +144,7 @@ store's registered save requests.
 .. _build_signoff_2: build_signoff_1.rst
 .. _save_select_1: save_select_1.rst
 .. _restore_register_1: restore_register_1.rst
+.. _top_route_repair_2: top_route_repair_2.rst
 
 The rows ``lane_route_4`` and ``cluster_route_1`` give the slack of their
 global route after repair and the detailed router's marker count after
@@ -189,6 +191,7 @@ They are listed below.
    `select_replication_1.rst`_ high-fanout selects copied per group of loads in RTL
    `kit_update_1.rst`_         the kit update's scripts end to end on the lane's tree stage
    `kit_update_2.rst`_         the kit update's repair on the routed lane of run 19
+   `kit_update_3.rst`_         the kit update's second round on its own routed lane
    =========================== ========================================================
 
 .. _rc_calibration_1.rst: rc_calibration_1.rst
@@ -198,3 +201,4 @@ They are listed below.
 .. _select_replication_1.rst: select_replication_1.rst
 .. _kit_update_1.rst: kit_update_1.rst
 .. _kit_update_2.rst: kit_update_2.rst
+.. _kit_update_3.rst: kit_update_3.rst

@@ -8,12 +8,12 @@ at 850 MHz, 3.4 GB/s for the cluster, and a flow-context store keeps the
 state of 512 flows between packets. The kit is ASAP7 and the flow is
 OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-<img src="runs/cluster_place_5.png" alt="placed cluster top" width="300">
+<img src="runs/top_route_repair_2.png" alt="routed cluster top" width="400">
 
-The picture is the placed cluster top as a cell-density map (run
-`cluster_place_5`): four lanes in a row along the south edge, the
-flow-context store macros at the centre of the band above them, and every
-signal pin on the north edge.
+The picture is the routed cluster top, run 18 after its second route
+repair (`top_route_repair_2`): four lanes in a row along the south edge,
+the flow-context store macros at the centre of the band above them, and
+every signal pin on the north edge.
 
 ## Status
 
@@ -30,42 +30,30 @@ It took 3 h 32 min from synthesis to its views, with the top's column
 beside it. The lane comes from the stages of `make signoff` started one by
 one, not from one uninterrupted run.
 
-Top run 17 missed setup by 106.9 ps after its route repair, from lane 3's
-restore request, which the top took in the cycle in which the lane drove
-it, through the bank arbiter into a bank's access register. The store now
-registers each bank's restore requests beside its arbiter, as it does the
-save requests (commit 6cb5ce5, `restore_register_1`). A restore is taken
-in cycle 2 at the earliest and loaded in cycle 6, within the 8 cycles of
-the specification (section 4.1). The top's core scan ports now get eight
-core periods outside shift mode, as the lane's already did (commit
-d1b1b2d). Top run 18, built on that RTL and laid out on the routed lane's
-views from the start, reads -0.1 ps of setup and +20.0 ps of hold at
-global route (run 17: -112.9 ps), and routed with 0 markers in 63
-minutes. On sign-off's parasitics before its repair it reads setup
--70.1 ps on 7 endpoints (lane 3's `packet_done` into the write data of
-bank 1's state SRAM, through one badly buffered wire), hold -32.2 ps on 28
-endpoints at the fast corner, 173 slew pins and 78.4 ps of clock pin slew
-on the 13 flops of one leaf; output setup, capacitance and port skew
-pass. The route repair estimates +6.8 ps of setup and +10.4 ps of hold
-with 654 new cells. After the repair (`top18_timing`), sign-off reads
-setup -0.5 ps on 1 endpoint and hold -2.3 ps on 3 endpoints at the fast
-corner; shift setup, output setup and port skew pass. Signal slew fails on
-104 pins and capacitance on 23, all at the repair's 29 hold leftover
-cells, which the repair had put at the lanes' corners, 188 um from the
-lane pins they drive (fixed in commit 468978d, not yet run). Clock pin
-slew fails at 79.0 ps on the 13 flops of one leaf, which the router took
-60 um round on M2 and M3; a clock leaf step (commit 2b319e7) moves the
-leaf's buffer to its flops and was started on this database.
+Top run 18 (RTL commit 6cb5ce5, laid out on lane run 19's routed views)
+routed with 0 markers and read setup -70.1 ps, hold -32.2 ps and 173 slew
+pins on sign-off's parasitics. Its second route repair, from the routed
+database and with the hold leftover cells at their lane pins (commit
+468978d), and the clock leaf step (commit 2b319e7) give setup +13.4 ps,
+hold -1.4 ps on 2 endpoints (the top's scan inputs into lane 3), clock pin
+slew 56.4 ps, capacitance and port skew passing, and 65 slew pins on
+high-fanout nets that the repair's route drew again
+(`top_route_repair_2`, `build/signoff/top18r2_timing`). Flat timing on
+lane run 19 and this top passes in shift mode and at the fast corner, and
+misses func setup at the slow corner by 49.0 ps from the `match_ready`
+port into the merger. The top's whole sign-off run (DRC, LVS, IR and the
+function groups) was started on this database and has no result yet.
 
-Flat timing across the hierarchy (`make check-flat-timing`, lane run 19
-and top run 18 repaired) passes in shift mode at both corners and in func
-mode at the fast corner (hold +0.6 ps), and fails func setup at the slow
-corner by 176.3 ps on 37 endpoints, through the same misplaced hold
-leftover cells. The clock leaf step on run 18 was killed for memory (22.6
-GB, beside the kit update's route of the lane and a flat timing session)
-and has no result. The whole sign-off run at the top, the top's DRC and
-the own checks other than flat timing were not run on run 18. The figures of top run 14 in the table below
-are the latest whole sign-off run at the top.
+The kit update ran in two rounds on lane run 19. The first repaired on
+the frozen wires and read -160.6 ps after the route of 33,962 nets
+(`kit_update_2`); the second repaired on its own scaled extraction to
++9.5 ps, with a buffer halfway along each routed net still over the slew
+limit, and read -69.35 ps after the route of its 1,450 nets (0 markers, 0
+banned cells, `kit_update_3`). Each route draws again the nets beside the
+changed cells, so the loss moves to other nets. A third round was started.
+`rxe_lane_eco`, `rxe_cluster_eco` and the hand-off views of the update
+have not been signed off or built; `make handoff-lane HANDOFF_SOURCE=base`
+built all 11 lane views from lane run 19 in 20 minutes on 1 thread.
 
 Figures are from the commit that carries this README and the runs named,
 whose records are in `runs/`.
@@ -85,9 +73,9 @@ whose records are in `runs/`.
 | lane utilization, start / routed | 54% / (figure) | 55.8% (lane run 15) / 60.4% (lane run 17) | `make check-floorplan`, `signoff run` |
 | lane SLVT share | at most 32% | 7.3% | lane run 17 (final report) |
 | lane cells, routed | about 24,000 planned | 42,943 | lane run 17 |
-| top setup / hold, sign-off, all modes and corners | WNS 0 | -0.5 ps (1 endpoint, SS) / -2.3 ps (3 endpoints, FF); output setup passes | `signoff run --only parasitics,slack,clocks,electrical`, top run 18 after its route repair (`restore_register_1`, `top18_timing`); run 17: -106.9 / -31.2 ps |
+| top setup / hold, sign-off, all modes and corners | WNS 0 | +13.4 ps / -1.4 ps (2 endpoints, FF); output setup passes | `signoff run --only parasitics,slack,clocks,electrical`, top run 18 after its second route repair (`top_route_repair_2`, `top18r2_timing`); first repair: -0.5 / -2.3 ps |
 | top setup / hold at global route, fitted wire RC | (guide) | -0.1 ps (1 endpoint) / +20.0 ps | top run 18 on RTL 6cb5ce5, laid out on the routed lane's views (`restore_register_1`); run 17: -112.9 ps / +5.1 ps |
-| top signal / clock slew | 320 ps / 60 ps at typical | 1.065 ns (104 pins, SS, all at hold leftover cells) / 79.0 ps (13 pins); capacitance 23 pins | `top18_timing`, top run 18 after its route repair; before it 173 pins / 78.4 ps; run 17: 241 pins / 104.8 ps |
+| top signal / clock slew | 320 ps / 60 ps at typical | 407 ps (65 pins, SS) / 56.4 ps (pass); capacitance passes | `top18r2_timing`, top run 18 after its second route repair and clock leaf step; first repair: 104 pins / 79.0 ps |
 | top global-route overflow | 0 | 0 | top runs 14 and 15 |
 | top setup / hold, routed, final report | (guide) | -86.8 ps / -51.1 ps | top run 14, flow's final report |
 | top detailed route | no marker | 0 in the router's count (63 min on 10 threads; the repair's apply 53 min on its third attempt) | top run 18; sign-off's routing check last run on top run 14 |
@@ -103,7 +91,7 @@ whose records are in `runs/`.
 | kit update, 1.12x M1-M7 capacitance alone, routed lane | within the 30 ps update margin | -55.4 ps (-19.9 to -75.3 ps at SS), all on the lane freeze path; run 13: -75.0 ps | run `lane_trial_extraction_3`, lane run 15 |
 | kit update, banned instances | 0 at both levels | routed lane run 19: 14,377 before, 0 of 44,330 after the update's route; lane tree stage: 14,318 before, 0 after | `make lane-kit-update-repair` (`kit_update_2`), `make check-banned` in `kit_update_1` |
 | kit update, whole ECO on the lane tree stage | ECO sign-off at unchanged limits | -70.4 ps before, +8.5 ps after (placement estimates); -308.6 ps to -64.3 ps on global routes | `make lane-kit-update-trial`, `kit_update_1` |
-| kit update on the routed lane | ECO sign-off at unchanged limits | setup -36.0 ps before the repair, +6.2 ps after it (the repair session's own timing); routed again (33,962 nets, 0 markers, 0 banned cells): -160.6 ps, TNS -1,945.6 ps (flow's final report, scaled extraction); no sign-off yet | `make lane-kit-update-repair lane-kit-update-route` on lane run 19 (`kit_update_2`) |
+| kit update on the routed lane | ECO sign-off at unchanged limits | first round: -36.0 ps before, +6.2 ps estimated, -160.6 ps routed; second round: +9.5 ps estimated, -69.35 ps routed (TNS -493.0 ps, 0 markers, 0 banned cells of 44,488); no sign-off yet | `make lane-kit-update-repair lane-kit-update-route` (`kit_update_2`), `make lane-kit-update-second-repair lane-kit-update-route` (`kit_update_3`), on lane run 19 |
 | no unknown control output after reset | none | none (Icarus, four-state) | `make check-xstate` |
 | RTL assertions in the cluster bench (freeze, macro enables, staging, read-back, sweep, restore within 8 cycles) | every run passes | 12 of 12 runs | `make check-assertions`, at commits 6cb5ce5 and e60649e |
 | scan shift through every chain | all chains intact | lane 12 chains, 0 wrong bits (routed, lane run 13); cluster 53 chains, 0 wrong bits (routed, run 11) | `make check-scan-shift` |
@@ -112,7 +100,7 @@ whose records are in `runs/`.
 | 1,500-byte packets | about 0.3 bytes per cycle | 0.290 | bench `test=long_packets` |
 | mutants, all / control | 85% / 70% | cluster 29 of 30, 19 of 20; lane 30 of 30, 20 of 20; another draw (`--seed 2`): cluster 26 of 30, 20 of 20, lane 30 of 30, 19 of 20 | `signoff run --only mutants`, both levels and both draws, at commit 387fe37; cluster again at commits c06eb56, 2f58fd0 and 6cb5ce5: 29 of 30, 19 of 20, survivors 19 and 90 as listed below |
 | coverage, lines / branches | 90% / 90% | lane 99.4% / 99.5%, cluster 99.8% / 99.6% | `signoff --only coverage`, at commit eddaf46; cluster the same at commits c06eb56, 2f58fd0 and 6cb5ce5 |
-| flat timing across the hierarchy | WNS 0, both modes and corners | func slow -124.7 ps (67 endpoints), func fast hold -8.5 ps, shift fast hold -8.8 ps, shift slow pass | `make check-flat-timing` on lane run 17 before its repair and top run 14 |
+| flat timing across the hierarchy | WNS 0, both modes and corners | func slow -49.0 ps (26 endpoints); func fast (hold +2.5 ps), shift slow and shift fast (hold +6.8 ps) pass | `make check-flat-timing` on lane run 19 and top run 18 after its second route repair (`top_route_repair_2`) |
 
 The SRAMs have typical views only, so every figure on a path through an
 SRAM is an estimate. The top's routed database was laid out on the lane's
@@ -212,12 +200,15 @@ These were found by tests, probes or reading, and are not yet fixed.
   of extraction, but not the coupling on single nets, so the last step is
   the route repair on extracted parasitics.
 - The route repair's detailed route still visits every tile in its first
-  pass and takes about 16 GB at the top, and no repair round has yet
-  written a routed database.
-- Flat timing across the hierarchy on lane run 15 and top run 11 misses
-  -143.0 ps in func mode at the slow corner (the table word select that
-  the RTL now copies) and hold by 4.4 ps (func) and 1.7 ps (shift) at the
-  fast corner.
+  pass and takes about 20 GB at the top. It stops on DRT-1231 at scan pins
+  (SI, SE) of flip-flops that no change touched, up to 15 um from any
+  change, once or twice a round, and each attempt costs 25 to 60 minutes
+  (`top_route_repair_2`, `kit_update_3`).
+- A repair round judges the nets it changes on placement estimates, and
+  the apply step also routes again the nets beside changed cells, whose
+  new routes can come out longer. At the top this left 65 slew pins, and
+  on the kit update each round recovers less than its estimate
+  (`kit_update_3`).
 - The top's new grid (core M5 at 2.7 um, M8 and M9 at 5.76 um) has not
   yet been through a routed sign-off run, so its DRC and routing cost are
   unknown. Top run 13's first detailed route was stopped for memory after
@@ -268,7 +259,11 @@ flow-ownership protocol, outside CI), and the project's own checks of what
 `check-targets`, `check-flat-timing` and `check-faults`, which shows each of
 them failing on a bad input from `tests/cases/checks/` or made at run
 time. `make signoff` rebuilds both levels from a clean checkout to GDS and
-runs the sign-off command at both levels and the own checks. It builds the
+runs the sign-off command at both levels and the own checks, then the
+kit update of both levels (`signoff-eco`: two rounds at each level, the
+lane's views, `signoff run` at `rxe_lane_eco` and `rxe_cluster_eco`, the
+banned-cell, scan shift, target and flat timing checks on the updated
+databases). It builds the
 lane to its clock tree, then routes the lane (8 threads) while the top is
 laid out on the lane's tree-stage views (6 threads), and finishes and
 repairs the top on the routed lane's views. Each level's route repair reads
