@@ -98,7 +98,12 @@ difference between the two was not read in this run. The first repair's
 5. Not run
 ==========
 
-The whole sign-off run at the top (DRC, LVS, IR and the function groups)
-was started on this database and had not ended when this record was
-written. A repair round with the slew split of the kit update's repair was
+The whole sign-off run at the top (``signoff run signoff/rxe_cluster.toml
+-j 6``) was started on this database. Before this record was written it
+had passed lock, size, structure, crossings, equiv, placement, design,
+coverage, bench (16 of 16), parasitics, grid, corners, constrained,
+exceptions, sdc, power (143 mW), macros, gatesim (24 of 24), lvs, ir (VDD
+1.08%, VSS 1.13%), routing and rtl; slack, clocks and electrical failed as
+in section 3 (clocks only on a pending row that this record removes).
+DRC, antenna and mutants had not ended, so the run gives no verdict yet. A repair round with the slew split of the kit update's repair was
 not run at the top.
