@@ -195,14 +195,18 @@ cluster-route-repair:
 	$(CLUSTER_REPAIR_ORFS) do-finish
 
 # ----------------------------------------------------------------------------
-# Slow clock leaves on the repaired top
+# Slow clock leaves and branches on the routed top
 # ----------------------------------------------------------------------------
 # A leaf with a clock pin over CLOCK_LEAF_SLEW (ps) on sign-off's slow
-# parasitics gets its buffer at the centre of its flops, and the move goes
-# through the route repair's apply step and the final stages. Without such
-# a leaf the database stays as it is.
+# parasitics gets its buffer at the centre of its flops. A buffer whose
+# loads read over CLOCK_BRANCH_SLEW moves to the centre of its loads, or
+# each group of them within CLOCK_BRANCH_SPAN (um) gets a buffer of its
+# own. The changes go through the route repair's apply step and the final
+# stages. Without such a net the database stays as it is.
 CLUSTER_LEAF_SPEF_DIR ?=
 CLOCK_LEAF_SLEW       ?= 60
+CLOCK_BRANCH_SLEW     ?= 150
+CLOCK_BRANCH_SPAN     ?= 50
 CLOCK_LEAF_CHANGES     = $(CLUSTER_RESULTS)/5_7_clock_leaves.changes.tcl
 
 .PHONY: cluster-clock-leaves
@@ -211,9 +215,9 @@ cluster-clock-leaves:
 	rm -f $(CLOCK_LEAF_CHANGES)
 	$(CLUSTER_REPAIR_ORFS) run RUN_SCRIPT=$(CLUSTER_ROOT)/eco/clock_leaves/clock_leaves.tcl \
 	  RUN_LOG_NAME_STEM=5_7_clock_leaves CLOCK_LEAF_SPEF_DIR=$(CLUSTER_LEAF_SPEF_DIR) \
-	  CLOCK_LEAF_SLEW=$(CLOCK_LEAF_SLEW)
+	  CLOCK_LEAF_SLEW=$(CLOCK_LEAF_SLEW) CLOCK_BRANCH_SLEW=$(CLOCK_BRANCH_SLEW) CLOCK_BRANCH_SPAN=$(CLOCK_BRANCH_SPAN)
 	test -s $(CLOCK_LEAF_CHANGES)
-	if grep -q '^eco_place' $(CLOCK_LEAF_CHANGES); then \
+	if grep -q '^eco_' $(CLOCK_LEAF_CHANGES); then \
 	  cp $(CLUSTER_RESULTS)/5_route.odb $(CLUSTER_RESULTS)/5_route.pre_leaves.odb && \
 	  rm -f $(ROUTE_APPLY_ACCESS_NETS) && \
 	  $(CLUSTER_REPAIR_ORFS) run RUN_SCRIPT=$(CLUSTER_ROOT)/eco/route_repair/route_apply.tcl \
