@@ -201,8 +201,9 @@ cluster-route-repair:
 # parasitics gets its buffer at the centre of its flops. A buffer whose
 # loads read over CLOCK_BRANCH_SLEW moves to the centre of its loads, or
 # each group of them within CLOCK_BRANCH_SPAN (um) gets a buffer of its
-# own. The changes go through the route repair's apply step and the final
-# stages. Without such a net the database stays as it is.
+# own. The changes go through the route repair's apply step, with its
+# attempts for pins without access, and the final stages. Without such a
+# net the database stays as it is.
 CLUSTER_LEAF_SPEF_DIR ?=
 CLOCK_LEAF_SLEW       ?= 60
 CLOCK_BRANCH_SLEW     ?= 150
@@ -217,11 +218,16 @@ cluster-clock-leaves:
 	  RUN_LOG_NAME_STEM=5_7_clock_leaves CLOCK_LEAF_SPEF_DIR=$(CLUSTER_LEAF_SPEF_DIR) \
 	  CLOCK_LEAF_SLEW=$(CLOCK_LEAF_SLEW) CLOCK_BRANCH_SLEW=$(CLOCK_BRANCH_SLEW) CLOCK_BRANCH_SPAN=$(CLOCK_BRANCH_SPAN)
 	test -s $(CLOCK_LEAF_CHANGES)
-	if grep -q '^eco_' $(CLOCK_LEAF_CHANGES); then \
-	  cp $(CLUSTER_RESULTS)/5_route.odb $(CLUSTER_RESULTS)/5_route.pre_leaves.odb && \
-	  rm -f $(ROUTE_APPLY_ACCESS_NETS) && \
-	  $(CLUSTER_REPAIR_ORFS) run RUN_SCRIPT=$(CLUSTER_ROOT)/eco/route_repair/route_apply.tcl \
-	    RUN_LOG_NAME_STEM=5_7_clock_leaves_apply ROUTE_APPLY_CHANGES=$(CLOCK_LEAF_CHANGES) && \
-	  $(CLUSTER_REPAIR_ORFS) do-finish && \
-	  $(CLUSTER_REPAIR_ORFS) do-gds; \
-	fi
+	grep -q '^eco_' $(CLOCK_LEAF_CHANGES) || exit 0; \
+	cp $(CLUSTER_RESULTS)/5_route.odb $(CLUSTER_RESULTS)/5_route.pre_leaves.odb; \
+	rm -f $(ROUTE_APPLY_ACCESS_NETS); \
+	for attempt in 1 2 3; do \
+	  known=$$(cat $(ROUTE_APPLY_ACCESS_NETS) 2>/dev/null | wc -l); \
+	  if $(CLUSTER_REPAIR_ORFS) run RUN_SCRIPT=$(CLUSTER_ROOT)/eco/route_repair/route_apply.tcl \
+	    RUN_LOG_NAME_STEM=5_7_clock_leaves_apply_$$attempt ROUTE_APPLY_CHANGES=$(CLOCK_LEAF_CHANGES); then \
+	    $(CLUSTER_REPAIR_ORFS) do-finish && $(CLUSTER_REPAIR_ORFS) do-gds; \
+	    exit $$?; \
+	  fi; \
+	  test $$(cat $(ROUTE_APPLY_ACCESS_NETS) 2>/dev/null | wc -l) -gt $$known || exit 1; \
+	done; \
+	exit 1
