@@ -39,8 +39,10 @@ cluster-place:
 cluster-cts:
 	$(CLUSTER_ORFS) cts
 
+# The hook is given to this stage alone, because the route repair's apply
+# step sources the same hook variable.
 cluster-grt:
-	$(CLUSTER_ORFS) grt
+	$(CLUSTER_ORFS) grt PRE_GLOBAL_ROUTE_TCL=$(CLUSTER_FLOW)/clock_branches.tcl
 
 cluster-route:
 	$(CLUSTER_ORFS) route
@@ -206,8 +208,6 @@ cluster-route-repair:
 # net the database stays as it is.
 CLUSTER_LEAF_SPEF_DIR ?=
 CLOCK_LEAF_SLEW       ?= 60
-CLOCK_BRANCH_SLEW     ?= 150
-CLOCK_BRANCH_SPAN     ?= 50
 CLOCK_LEAF_CHANGES     = $(CLUSTER_RESULTS)/5_7_clock_leaves.changes.tcl
 
 .PHONY: cluster-clock-leaves
@@ -216,7 +216,7 @@ cluster-clock-leaves:
 	rm -f $(CLOCK_LEAF_CHANGES)
 	$(CLUSTER_REPAIR_ORFS) run RUN_SCRIPT=$(CLUSTER_ROOT)/eco/clock_leaves/clock_leaves.tcl \
 	  RUN_LOG_NAME_STEM=5_7_clock_leaves CLOCK_LEAF_SPEF_DIR=$(CLUSTER_LEAF_SPEF_DIR) \
-	  CLOCK_LEAF_SLEW=$(CLOCK_LEAF_SLEW) CLOCK_BRANCH_SLEW=$(CLOCK_BRANCH_SLEW) CLOCK_BRANCH_SPAN=$(CLOCK_BRANCH_SPAN)
+	  CLOCK_LEAF_SLEW=$(CLOCK_LEAF_SLEW)
 	test -s $(CLOCK_LEAF_CHANGES)
 	grep -q '^eco_' $(CLOCK_LEAF_CHANGES) || exit 0; \
 	cp $(CLUSTER_RESULTS)/5_route.odb $(CLUSTER_RESULTS)/5_route.pre_leaves.odb; \

@@ -124,6 +124,13 @@ export POST_GLOBAL_ROUTE_TCL = $(CLUSTER_DIR)/report_timing.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
                            -allow_congestion -verbose
 
+# A clock buffer whose loads read over CLOCK_BRANCH_SLEW (ps, slow corner)
+# on global-route parasitics moves to their centre, or each group of loads
+# within CLOCK_BRANCH_SPAN (um) gets a buffer of its own. The routed top's
+# clock step applies the same rule on sign-off's parasitics.
+export CLOCK_BRANCH_SLEW ?= 150
+export CLOCK_BRANCH_SPAN ?= 50
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------

@@ -1,0 +1,23 @@
+# ============================================================================
+# clock_branches.tcl : slow clock branches mended before global route
+# ============================================================================
+
+# The stage's own global route and repair follow this hook, so the tree is
+# routed once here, judged on those wires, and mended before any repair
+# sees it.
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_branches.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
+source $::env(PROJECT_DIR)/eco/clock_leaves/clock_branches.tcl
+set branch_changes [clock_branch_changes $::env(CLOCK_BRANCH_SLEW) $::env(CLOCK_BRANCH_SPAN)]
+if {[llength $branch_changes] > 0} {
+  clock_branch_apply $branch_changes
+  global_connect
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  check_placement
+}
