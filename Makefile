@@ -246,7 +246,7 @@ signoff-build-lane:
 signoff-build-cluster:
 	$(MAKE) --no-print-directory -j1 cluster-lane-views
 	$(MAKE) --no-print-directory -j1 cluster-synth cluster-floorplan cluster-place cluster-cts \
-	  cluster-grt cluster-route RXE_LANE_VIEWS=$(CLUSTER_LANE_VIEWS) CLUSTER_CORES=$(SIGNOFF_CLUSTER_CORES)
+	  cluster-clock-branches cluster-grt cluster-route RXE_LANE_VIEWS=$(CLUSTER_LANE_VIEWS) CLUSTER_CORES=$(SIGNOFF_CLUSTER_CORES)
 
 # The top's final stage runs alone on its routed database, because the
 # flow's own finish target sees the routed lane's views as newer and lays

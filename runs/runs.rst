@@ -40,6 +40,7 @@ from global routing parasitics at global route.
    `build_signoff_2.rst`_ GDS           +8.1      0.0       +6.8      0          0     6,398.4   --       60.4%
    `reset_rebuild_1`_     detail route  -21.4     -157.3    -0.5      0          0     6,375.3   42,880   60.3%
    `reset_rebuild_2`_     GDS           +8.1      0.0       +6.8      0          0     6,398.4   43,111   60.4%
+   `reset_rebuild_3`_     detail route  -21.4     -157.3    -0.5      0          0     --        42,880   60.3%
    ====================== ============= ========= ========= ========= ========== ===== ========= ======== ============
 
 The row ``lane_trial_1`` is the trial extraction of ``lane_route_1``'s
@@ -86,6 +87,7 @@ was placed afresh after an RTL change, so its overflow is that placement's.
 .. _build_signoff_2.rst: build_signoff_2.rst
 .. _reset_rebuild_1: reset_rebuild_1.rst
 .. _reset_rebuild_2: reset_rebuild_2.rst
+.. _reset_rebuild_3: reset_rebuild_3.rst
 
 The cluster runs are given in the table below. Runs 1 to 6 rest on lane
 views from a placed lane with an ideal clock, and run 7 on views from the
@@ -129,6 +131,8 @@ store's registered save requests.
    `top_route_repair_2`_    GDS           +13.4     0.0        -1.4      0          0     --        --       --
    `reset_rebuild_1`_       global route  -75.6     -137.8     -53.0     0          --    4,226.1   34,416   53.0%
    `reset_rebuild_2`_       detail route  -73.95    -563.0     -73.1     0          0     --        --       --
+   `reset_rebuild_3`_       global route  -28.1     -203.9     -46.6     0          --    4,211.3   34,254   53.0%
+   `reset_rebuild_3`_       detail route  -96.25    -248.8     --        0          0     --        --       --
    ======================== ============= ========= ========== ========= ========== ===== ========= ======== ============
 
 .. _cluster_place_1.rst: cluster_place_1.rst
@@ -158,7 +162,9 @@ both on the RTL after the reset changes. The rows ``reset_rebuild_2`` are
 lane run 20 in its sign-off run after the route repair and swap round, and
 top run 19 finished again on the routed lane's views before its repair,
 setup from the flow's final report and hold from the repair's report on
-sign-off's parasitics.
+sign-off's parasitics. The rows ``reset_rebuild_3`` are lane run 21
+routed before its repair, and top run 20 at global route and routed,
+finished on the lane's views before the lane's repair.
 
 The rows ``lane_route_4`` and ``cluster_route_1`` give the slack of their
 global route after repair and the detailed router's marker count after

@@ -39,10 +39,15 @@ cluster-place:
 cluster-cts:
 	$(CLUSTER_ORFS) cts
 
-# The hook is given to this stage alone, because the route repair's apply
-# step sources the same hook variable.
 cluster-grt:
-	$(CLUSTER_ORFS) grt PRE_GLOBAL_ROUTE_TCL=$(CLUSTER_FLOW)/clock_branches.tcl
+	$(CLUSTER_ORFS) grt
+
+# Slow clock branches on a trial global route, mended on the tree stage's
+# database before the stage itself
+.PHONY: cluster-clock-branches
+cluster-clock-branches:
+	cp $(CLUSTER_RESULTS)/4_cts.odb $(CLUSTER_RESULTS)/4_cts.pre_branches.odb
+	$(CLUSTER_ORFS) run RUN_SCRIPT=$(CLUSTER_FLOW)/clock_branches.tcl RUN_LOG_NAME_STEM=4_2_clock_branches
 
 cluster-route:
 	$(CLUSTER_ORFS) route
