@@ -8,26 +8,34 @@ at 850 MHz, 3.4 GB/s for the cluster, and a flow-context store keeps the
 state of 512 flows between packets. The kit is ASAP7 and the flow is
 OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-<img src="runs/reset_rebuild_1_top.png" alt="routed cluster top" width="400">
+<img src="runs/reset_rebuild_3_top.png" alt="routed cluster top" width="400">
 
-The picture is the routed cluster top, run 19 before its route repair
-(`reset_rebuild_1`): four lanes in a row along the south edge, the
+The picture is the routed cluster top, run 20 before its route repair
+(`reset_rebuild_3`): four lanes in a row along the south edge, the
 flow-context store macros at the centre of the band above them, and every
 signal pin on the north edge.
 
 ## Status
 
-The design is not signed off. The cluster's reset handling changed at
-commits 983fdff and 74f844e, so both levels are being laid out again from
-an empty build folder, in the arrangement of `make signoff-build`: lane
-run 20 on 8 threads (the lane's RTL is unchanged) beside top run 19 on 6.
-Lane run 20 routed with 0 markers and reads setup -21.4 ps and hold
--0.5 ps in the flow's final report before its route repair. Top run 19
-reads setup -75.6 ps and hold -53.0 ps at global route, the hold miss on
-the merger's `match_valid` behind a late clock leaf, and routed with 0
-markers to -73.95 ps and 372 slew pins in the flow's final report on the
-lane's tree-stage views, before its route repair (`reset_rebuild_1`).
-Neither level has been through a sign-off run on the current RTL.
+The design is not signed off. On the current RTL (commit 74f844e and
+later), lane run 20 gives SIGNOFF PASS at `rxe_lane` (`signoff run
+signoff/rxe_lane.toml --record`, 8 threads, 20 min 25 s, commit f00283b):
+setup +8.1 ps, hold +6.8 ps, clock slew 58.7 ps, port skew 33.4 ps, IR
+drop 0.40% (2.80 mV), power 29.42 mW, 43,111 cells, DRC 0, coverage
+99.4% / 99.5% and mutants 100% (`reset_rebuild_2`). Its build folder was
+then lost. Lane run 21 repeats it exactly up to the route repair's
+report (`reset_rebuild_3`), and its repair route had not ended at this
+commit, so the lane's database is not at hand.
+
+The top is not closed. Top run 19 read setup -73.95 ps, hold -73.1 ps
+and 353 slew pins when routed, behind a slow clock branch to the merger's
+port registers (`reset_rebuild_2`). Top run 20, with the branch rule also
+run before global route (`make cluster-clock-branches`), read -28.1 ps and
+hold -46.6 ps at global route, and setup -96.25 ps (TNS -248.8 ps) with 507
+slew violations when routed, on the lane's views before its repair. The
+same branch stays slow after the route, and the routed clock step, the
+route repair and the top's sign-off run have not ended on the current RTL
+(`reset_rebuild_3`). The kit update has not been run on the current RTL.
 
 The layout figures in the table below come from lane run 19 and top run
 18, on the RTL of commit 5de6354, before the reset changes. They show
@@ -73,7 +81,7 @@ whose records are in `runs/`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| lane setup / hold, sign-off, all modes and corners | WNS 0 | +8.1 ps / +6.8 ps | `signoff run`, lane run 19 after its route repair and swap round (`build_signoff_2`); run 18: +8.0 / +7.7 ps |
+| lane setup / hold, sign-off, all modes and corners | WNS 0 | +8.1 ps / +6.8 ps | `signoff run`, lane run 19 after its route repair and swap round (`build_signoff_2`), and the same in lane run 20 on the current RTL (`reset_rebuild_2`); run 18: +8.0 / +7.7 ps |
 | lane signal / clock slew | 320 ps / 60 ps at typical | pass / pass (58.7 ps) | `signoff run`, lane run 19 |
 | lane setup / hold at global route, fitted wire RC | (guide) | -60.4 ps (clock gate enable) / +9.0 ps | lane run 17 (`lane_route_9`); run 16: -87.4 ps / -50.8 ps |
 | lane setup / hold, routed, final report | (guide) | -32.2 ps (26 endpoints) / -1.0 ps | lane run 17 (`lane_route_10`) |
@@ -166,6 +174,17 @@ the lanes. The lane's RTL is unchanged.
 ## Known weaknesses
 
 These were found by tests, probes or reading, and are not yet fixed.
+
+- The top's clock tree builder places the level-3 buffer `clkbuf_3_5_0`
+  40 to 60 um from its leaves. The branch rule judges slew, which stays
+  under 150 ps on a fresh global route, so the branch is mended only by the
+  routed clock step, at the cost of another detailed route of the top
+  (`reset_rebuild_3`). The split of the lane trunk's last net before global
+  route still left a slow net after the route.
+- A whole build from an empty folder takes longer than a working session:
+  the lane's repair routes every wire again from the guides (1 h 29 min to
+  2 h 28 min), and the top's clock step and route repair each add a
+  detailed route.
 
 - Mutants that the sign-off bench does not catch, all of which change
   nothing at the ports or cannot be reached. Cluster mutants 19 (the reach
