@@ -130,7 +130,7 @@ that bring the cluster back into service.
      - first access after the release
    * - ``core_rst_n``
      - ``in_ready`` and ``match_valid`` are low until the valid sweep ends,
-       256 cycles of ``core_clk`` after the release. Contexts, beats and
+       257 cycles of ``core_clk`` after the release. Contexts, beats and
        records in flight are dropped, and every flow reads as new.
        ``CONTROL``, the counters, TABLE_DATA0 to 8, ``TABLE_ADDR``, the
        masks and the classifier are cleared.

@@ -36,7 +36,7 @@ reset directly.
 --------------------
 
 While ``core_rst_n`` is low, and until the valid sweep of the flow-context
-store ends (256 cycles of ``core_clk`` after release):
+store ends (257 cycles of ``core_clk`` after release):
 
 * ``in_ready`` is low and ``match_valid`` is low.
 * All lane contexts, beats in flight and match records in flight are
@@ -154,8 +154,9 @@ The register block is on ``core_clk`` and is reached from APB through a
 request/acknowledge bridge. A transfer takes 6 ``apb_clk`` cycles, and so
 does one that the register block answers with ``apb_pslverr`` (an unmapped
 address, or a command while not drained). Only a transfer refused during a
-core reset or sweep takes 3. A transfer whose setup phase falls in the
-first ``apb_clk`` cycle after an APB reset takes one cycle more. Every
+core reset or sweep takes 3. In functional mode, a transfer whose setup
+phase falls in the first ``apb_clk`` cycle after an APB reset takes one
+cycle more. Every
 register is 32 bits wide. Reads of write-only registers, and of reserved
 bits, return zero. Writes to read-only registers are ignored without an
 error. An address that is not in the table below completes with
@@ -479,8 +480,9 @@ the port in cycle t+1, and its valid is low in t+2. The cluster ignores
 the port in both cycles. The lane raises its next save at the earliest in
 t+4, because its save register is freed by its registered copy of the
 grant. A lane offers at most one record every three cycles. The cluster
-holds at most five records taken from the lanes and not yet sent, and a
-lane counts up to 63 such records per context.
+holds at most five records taken from the lanes and not yet sent. A lane
+counts up to 63 records per context, those in its own buffer of four
+included, so at most 59 may be taken and not yet sent.
 
 The cluster registers ``save_valid``, ``save_kind``, ``save_context`` and
 ``save_flow`` beside its arbiters, so a save is taken at the earliest in the
