@@ -131,6 +131,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export CLOCK_BRANCH_SLEW ?= 150
 export CLOCK_BRANCH_SPAN ?= 50
 
+# A buffer of the tree builder that stands further than CLOCK_CENTRE_OFFSET
+# (um) from the centre of its loads moves to it in the tree stage.
+export CLOCK_CENTRE_OFFSET ?= 20
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------

@@ -92,6 +92,85 @@ proc mean_arrival_of {pins} {
   expr {$total / [llength $pins]}
 }
 
+# ----------------------------------------------------------------------------
+# Branch buffers among their loads
+# ----------------------------------------------------------------------------
+# The builder leaves some branch buffers at a tap of its own pattern, up to
+# 58 um from the centre of their loads (top run 20). One of them,
+# clkbuf_3_5_0, drove its 12 leaves from 50 um away; global route gave its
+# wire 78 ps and the detailed route over 400 ps of slew, which put the
+# merger's port registers behind the port reference. Every buffer of a
+# tree fed from a clock port that drives two loads or more and stands more
+# than CLOCK_CENTRE_OFFSET (um) from their centre moves to it, with the
+# dummy loads on its net, the deepest first, so that a parent sees its
+# children where they end up. The wire then lies on the parent's BUFx24.
+# Trees behind a clock gate keep the builder's places: moved there, the
+# buffers below the dispatcher's gates left the gates' own outputs longer,
+# and those registers landed 60 to 90 ps behind the mean (top run 21).
+proc tree_depth {net} {
+  expr {[llength [tree_path $net]] - 1}
+}
+
+set centre_limit [expr {$::env(CLOCK_CENTRE_OFFSET) * $micron}]
+set branch_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  if {![regexp {^(clkbuf|delaybuf)_} [[$driver getInst] getName]]} {
+    continue
+  }
+  if {[net_driver [lindex [tree_path $net] end]] ne ""} {
+    continue
+  }
+  lappend branch_nets [list [tree_depth $net] $net]
+}
+set centred 0
+foreach entry [lsort -integer -decreasing -index 0 $branch_nets] {
+  set net [lindex $entry 1]
+  set driver [[net_driver $net] getInst]
+  set loads {}
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match clkload* [[$iterm getInst] getName]]} {
+      lappend dummies [$iterm getInst]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] < 2} {
+    continue
+  }
+  set centre_x 0
+  set centre_y 0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    set centre_x [expr {$centre_x + $x / double([llength $loads])}]
+    set centre_y [expr {$centre_y + $y / double([llength $loads])}]
+  }
+  lassign [[$driver findITerm Y] getAvgXY] found x y
+  set offset [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+  if {$offset <= $centre_limit} {
+    continue
+  }
+  foreach inst [linsert $dummies 0 $driver] {
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($centre_x - [$master getWidth] / 2)}] \
+      [expr {round($centre_y - [$master getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
+  }
+  utl::info FLW 177 "[$driver getName] moved [format %.1f [expr {$offset / double($micron)}]] um to the centre of its [llength $loads] loads."
+  incr centred
+}
+utl::info FLW 178 "Moved $centred branch buffers to the centre of their loads."
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set register_pins [core_clock_pins {^(DFF|SDF)}]
@@ -279,7 +358,11 @@ foreach entry $::macro_clock_pins {
 # The lanes are clocked from a trunk of their own that runs from the clock
 # pin down the store channel to a hub above the lanes, and from there along
 # the lanes' top edge to each clock pin. A BUFx24 every 120 um of M5 gives
-# about 50 ps a stage, against 40 ps for every 60 um.
+# about 50 ps a stage, against 40 ps for every 60 um. Each lane's first
+# buffer stands at the hub and its last drives the wire to the pin, so that
+# the hub's own net stays short. With the first buffers out at the lanes,
+# the hub drove 185 um to four loads, and global route read up to 194 ps
+# of slew on it (top run 20).
 set core       [$block getCoreArea]
 set channel_x  [expr {([$core xMin] + [$core xMax]) / 2}]
 set port_box   [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
@@ -314,7 +397,7 @@ foreach lane $lanes {
   set stages [expr {max(1, int(ceil(abs($pin_x - $x) / double($stage_length))))}]
   set step [expr {($pin_x - $x) / $stages}]
   for {set stage 0} {$stage < $stages} {incr stage} {
-    set net [add_clock_buffer clkbuf_${lane}_$stage $net [expr {$x + ($stage + 1) * $step}] $y]
+    set net [add_clock_buffer clkbuf_${lane}_$stage $net [expr {$x + $stage * $step}] $y]
   }
   $clock_pin connect $net
   lappend lane_pins "$lane/core_clk"
