@@ -88,6 +88,7 @@ was placed afresh after an RTL change, so its overflow is that placement's.
 .. _reset_rebuild_1: reset_rebuild_1.rst
 .. _reset_rebuild_2: reset_rebuild_2.rst
 .. _reset_rebuild_3: reset_rebuild_3.rst
+.. _reset_rebuild_4: reset_rebuild_4.rst
 
 The cluster runs are given in the table below. Runs 1 to 6 rest on lane
 views from a placed lane with an ideal clock, and run 7 on views from the
@@ -133,6 +134,7 @@ store's registered save requests.
    `reset_rebuild_2`_       detail route  -73.95    -563.0     -73.1     0          0     --        --       --
    `reset_rebuild_3`_       global route  -28.1     -203.9     -46.6     0          --    4,211.3   34,254   53.0%
    `reset_rebuild_3`_       detail route  -96.25    -248.8     --        0          0     --        --       --
+   `reset_rebuild_4`_       global route  -0.0      -0.0       +20.0     0          --    4,041.0   32,583   52.9%
    ======================== ============= ========= ========== ========= ========== ===== ========= ======== ============
 
 .. _cluster_place_1.rst: cluster_place_1.rst

@@ -1,0 +1,83 @@
+=====================================================
+Top run 21: branch buffers at their loads before route
+=====================================================
+
+This record continues ``reset_rebuild_3``. The build folder survived, so
+lane run 21 went on from its routed database before the repair, and the
+top was laid out again from its tree stage. The RTL is that of lane run
+20 and top run 19 (commit 74f844e).
+
+1. The cause of the slow branch
+===============================
+
+The tree builder places some branch buffers of the top at taps of its own
+pattern, far from their loads. On top run 20's tree stage (placement
+positions; offset from the driver to the centre of its loads, and the
+half perimeter of the loads)::
+
+   net                          loads  offset  loads' box
+   clknet_3_4_0_core_clk_regs       9  58.3 um   47.4 um
+   clknet_3_5_0_core_clk_regs      12  49.9 um   59.9 um
+   clknet_3_2_0_core_clk_regs      18  36.2 um   67.0 um
+   clknet_clkbuf_lane_trunk_2        4   6.1 um  184.8 um
+
+``clkbuf_3_5_0`` is the buffer whose routed net read over 400 ps of slew
+in top runs 19 and 20. Its slew at global route stayed under the branch
+rule's 150 ps, so the rule saw it only after the detailed route. The lane
+hub ``clkbuf_lane_trunk_2`` drove the first buffer of each lane's chain,
+placed out along the lanes, so that its own net spanned all four lanes.
+
+2. The change (commit a4a9112)
+==============================
+
+In the tree stage (``flow/cluster/post_cts.tcl``), before the top's own
+balancing, every buffer of a tree fed from a clock port that drives two
+loads or more and stands more than 20 um (``CLOCK_CENTRE_OFFSET``) from
+their centre moves to that centre, deepest first, with the dummy loads on
+its net. Each lane's first trunk buffer now stands at the hub, and its
+last drives the wire to the lane's pin.
+
+A first trial moved the buffers of the gated trees as well (35 buffers).
+The dispatcher's gated registers then landed 60 to 90 ps behind the mean,
+because the moved buffers lengthened the clock gates' own outputs, and the
+stage added eight late-branch copies::
+
+   slow: top flops 448.0 to 675.6, mean 611.0 ps, 230 beyond 30 ps of the mean
+   wns max -105.65
+   tns max -880.87
+
+That trial was stopped before global route. With the port-fed trees alone
+(16 buffers, 20 to 58 um each)::
+
+   [INFO FLW-0178] Moved 16 branch buffers to the centre of their loads.
+   [INFO FLW-0174] slow: top flops 448.0 to 642.1, mean 608.5 ps, 10 beyond 30 ps of the mean
+   [INFO FLW-0174] fast: top flops 255.0 to 367.5, mean 342.5 ps, 3 beyond 30 ps of the mean
+   wns max -105.65
+   tns max -655.26
+   worst slack min 14.81
+
+Top run 20 had 135 flops beyond 30 ps of the mean at the slow corner
+(range 448.0 to 639.6 ps). The branch session before global route then
+found no clock net over 150 ps (top run 20: the lane hub)::
+
+   clock branches: 0 branch nets over 150 ps
+
+3. Top run 21 at global route
+=============================
+
+The global route stage (6 threads, its repair 5 min 39 s against 21 min in
+top run 20) reads (``cluster_timing_grt.txt``)::
+
+   cells             32583
+   cell area         4041.0 um2
+   utilization       52.9 %
+   setup WNS         -0.0 ps
+   hold WNS          20.0 ps
+
+   port match -> u_result_merger      -0.0   1  match_ready -> u_result_merger.output_record[12]
+   hold: port match -> u_result_merger  32.5  0  match_ready -> u_result_merger.match_valid
+
+Top run 20 read setup -28.1 ps, hold -46.6 ps on 18 endpoints at the same
+point (``match_ready`` into the merger's ``match_valid``), with 34,254
+cells. Global route has no overflow on any layer (10.45% usage). The
+detailed route was started on this database.
