@@ -62,7 +62,42 @@ found no clock net over 150 ps (top run 20: the lane hub)::
 
    clock branches: 0 branch nets over 150 ps
 
-3. Top run 21 at global route
+3. Lane run 21 signed off
+=========================
+
+The repair session ran again on lane run 21's routed database and gave
+lane run 20's report (setup -21.61 ps, hold -0.27 ps, 83 slew pins before;
++10.51 ps and +10.01 ps estimated after). Its route of every signal wire
+from the guides took 2 h 31 min on 8 threads beside the top and ended with
+0 markers. The flow's final report reads setup +9.78 ps and 0 setup, hold,
+slew and capacitance violations. The swap round and the three views
+followed, and the sign-off run (``make signoff-run-lane``, 8 threads,
+27 min, beside the top's detailed route) gives::
+
+   SIGNOFF PASS rxe_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. table:: Lane run 21 sign-off figures (``build/signoff/rxe_lane``)
+
+   ============================= ====================
+   figure                        value
+   ============================= ====================
+   setup WNS, all modes          +8.1 ps (func, SS)
+   hold WNS, all modes           +6.8 ps (FF)
+   clock pin slew                58.7 ps
+   port skew                     33.4 ps
+   static IR drop                0.40% (2.80 mV)
+   power, workload               29.42 mW
+   placed cells                  43,111
+   cell area, utilization        6,398.4 um2, 60.4%
+   DRC, router markers           0, 0
+   lines, branches covered       99.4%, 99.5%
+   mutants, control mutants      100%, 100%
+   ============================= ====================
+
+Every figure equals lane run 20's, and ``record`` passes against
+``runs/signoff.csv`` without a new record.
+
+4. Top run 21 at global route
 =============================
 
 The global route stage (6 threads, its repair 5 min 39 s against 21 min in

@@ -18,24 +18,22 @@ signal pin on the north edge.
 ## Status
 
 The design is not signed off. On the current RTL (commit 74f844e and
-later), lane run 20 gives SIGNOFF PASS at `rxe_lane` (`signoff run
-signoff/rxe_lane.toml --record`, 8 threads, 20 min 25 s, commit f00283b):
-setup +8.1 ps, hold +6.8 ps, clock slew 58.7 ps, port skew 33.4 ps, IR
-drop 0.40% (2.80 mV), power 29.42 mW, 43,111 cells, DRC 0, coverage
-99.4% / 99.5% and mutants 100% (`reset_rebuild_2`). Its build folder was
-then lost. Lane run 21 repeats it exactly up to the route repair's
-report (`reset_rebuild_3`), and its repair route had not ended at this
-commit, so the lane's database is not at hand.
+later), lane run 21 gives SIGNOFF PASS at `rxe_lane` (`make
+signoff-run-lane`, 8 threads, 27 min): setup +8.1 ps, hold +6.8 ps, clock
+slew 58.7 ps, port skew 33.4 ps, IR drop 0.40% (2.80 mV), power 29.42 mW,
+43,111 cells, DRC 0, coverage 99.4% / 99.5% and mutants 100%
+(`reset_rebuild_4`). Lane run 20 gave the same figures (`reset_rebuild_2`).
 
-The top is not closed. Top run 19 read setup -73.95 ps, hold -73.1 ps
-and 353 slew pins when routed, behind a slow clock branch to the merger's
-port registers (`reset_rebuild_2`). Top run 20, with the branch rule also
-run before global route (`make cluster-clock-branches`), read -28.1 ps and
-hold -46.6 ps at global route, and setup -96.25 ps (TNS -248.8 ps) with 507
-slew violations when routed, on the lane's views before its repair. The
-same branch stays slow after the route, and the routed clock step, the
-route repair and the top's sign-off run have not ended on the current RTL
-(`reset_rebuild_3`). The kit update has not been run on the current RTL.
+The top is not closed. In top runs 19 and 20 the tree builder left the
+branch buffer `clkbuf_3_5_0` 50 um from its 12 leaves, and its routed net
+put the merger's port registers behind the port reference: setup
+-96.25 ps, 49 hold and 507 slew violations when routed (`reset_rebuild_3`).
+The tree stage now moves the branch buffers of the port-fed trees to the
+centre of their loads, and top run 21 reads setup -0.0 ps and hold
++20.0 ps at global route (top run 20: -28.1 ps and -46.6 ps), 32,583 cells
+and 52.9% utilization, with no overflow (`reset_rebuild_4`). Its detailed
+route, route repair and the top's sign-off run had not ended at this
+commit. The kit update has not been run to its end on the current RTL.
 
 The layout figures in the table below come from lane run 19 and top run
 18, on the RTL of commit 5de6354, before the reset changes. They show
@@ -175,12 +173,11 @@ the lanes. The lane's RTL is unchanged.
 
 These were found by tests, probes or reading, and are not yet fixed.
 
-- The top's clock tree builder places the level-3 buffer `clkbuf_3_5_0`
-  40 to 60 um from its leaves. The branch rule judges slew, which stays
-  under 150 ps on a fresh global route, so the branch is mended only by the
-  routed clock step, at the cost of another detailed route of the top
-  (`reset_rebuild_3`). The split of the lane trunk's last net before global
-  route still left a slow net after the route.
+- The top's tree stage moves a branch buffer only when it stands over
+  20 um from the centre of its loads, on placement positions, and only in
+  trees fed from a clock port. A branch behind a clock gate whose routed
+  wire comes out long is still mended only by the routed clock step, at
+  the cost of another detailed route of the top.
 - A whole build from an empty folder takes longer than a working session:
   the lane's repair routes every wire again from the guides (1 h 29 min to
   2 h 28 min), and the top's clock step and route repair each add a
