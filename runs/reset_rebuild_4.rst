@@ -114,5 +114,56 @@ top run 20) reads (``cluster_timing_grt.txt``)::
 
 Top run 20 read setup -28.1 ps, hold -46.6 ps on 18 endpoints at the same
 point (``match_ready`` into the merger's ``match_valid``), with 34,254
-cells. Global route has no overflow on any layer (10.45% usage). The
-detailed route was started on this database.
+cells. Global route has no overflow on any layer (10.45% usage).
+
+5. Top run 21 routed
+====================
+
+The detailed route (6 threads, beside the lane's repair route, sign-off
+run and kit update) took 2 h 40 min and ended with 0 markers (top run 20:
+1 h 55 min). After 2 passes it held 3,589 markers (top run 20: 3,662).
+Finished on the routed lane's views (``make cluster-redo-final``), the
+flow's final report reads::
+
+   tns max -1262.25
+   wns max -82.43
+   max slew violation count 529
+   setup violation count 55
+   hold violation count 13
+
+Top run 20 read -96.25 ps (TNS -248.8 ps), 11 setup, 49 hold and 507 slew
+violations at the same point. The worst path runs from
+``u_context_store.last_lane_copy[3]`` into bank 1's
+``access_data[283]``: its launch clock arrives at 615.9 ps and its capture
+clock, behind the bank's data clock gate, at 531.9 ps, so 84 ps of skew
+stand against it.
+
+The routed clock step on sign-off's parasitics
+(``build/signoff/rxe_cluster.leaves``) no longer finds the free-running
+tree's branch, and finds two slow nets behind the store's clock gates,
+which the tree stage's rule leaves alone::
+
+   clock branches: clkbuf_leaf_13_u_context_store.g_bank[0].u_bank.data_clock/A 156.4 ps
+   clock branches: clkbuf_leaf_13_u_context_store.u_table_access.read_clock/A 159.8 ps
+   clock branches: clkbuf_leaf_12_u_context_store.u_table_access.read_clock/A 193.5 ps
+   clock branches: clknet_1_1__leaf_u_context_store.g_bank\[0\].u_bank.data_clock, 10 loads, clkbuf_1_1__f_u_context_store.g_bank\[0\].u_bank.data_clock moved to their centre
+   clock branches: clknet_1_1__leaf_u_context_store.u_table_access.read_clock, 9 loads, clkbuf_1_1__f_u_context_store.u_table_access.read_clock moved to their centre
+   clock branches: 2 branch nets over 150 ps
+   clock leaves: 0 leaves over 60 ps
+
+Both moved buffers are fed from another buffer, not from the gate itself.
+The tree stage's rule can take such buffers in gated trees as well and
+leave alone only the first buffer below each gate, whose move lengthened
+the gate's own output in the first trial of section 2.
+
+6. Not run
+==========
+
+The clock step's apply route, the top's route repair, its sign-off run,
+the flat timing check and the kit update on both levels had not ended when
+this record was made. The lane's kit update was in the route of its first
+round, whose repair on the frozen wires read -36.0 ps before and +6.2 ps
+after, as on lane run 19 (``kit_update_2``).
+
+.. image:: reset_rebuild_4_top.png
+   :width: 400

@@ -41,6 +41,7 @@ from global routing parasitics at global route.
    `reset_rebuild_1`_     detail route  -21.4     -157.3    -0.5      0          0     6,375.3   42,880   60.3%
    `reset_rebuild_2`_     GDS           +8.1      0.0       +6.8      0          0     6,398.4   43,111   60.4%
    `reset_rebuild_3`_     detail route  -21.4     -157.3    -0.5      0          0     --        42,880   60.3%
+   `reset_rebuild_4`_     GDS           +8.1      0.0       +6.8      0          0     6,398.4   43,111   60.4%
    ====================== ============= ========= ========= ========= ========== ===== ========= ======== ============
 
 The row ``lane_trial_1`` is the trial extraction of ``lane_route_1``'s
@@ -135,6 +136,7 @@ store's registered save requests.
    `reset_rebuild_3`_       global route  -28.1     -203.9     -46.6     0          --    4,211.3   34,254   53.0%
    `reset_rebuild_3`_       detail route  -96.25    -248.8     --        0          0     --        --       --
    `reset_rebuild_4`_       global route  -0.0      -0.0       +20.0     0          --    4,041.0   32,583   52.9%
+   `reset_rebuild_4`_       detail route  -82.43    -1,262.3   --        0          0     --        --       --
    ======================== ============= ========= ========== ========= ========== ===== ========= ======== ============
 
 .. _cluster_place_1.rst: cluster_place_1.rst

@@ -31,9 +31,16 @@ put the merger's port registers behind the port reference: setup
 The tree stage now moves the branch buffers of the port-fed trees to the
 centre of their loads, and top run 21 reads setup -0.0 ps and hold
 +20.0 ps at global route (top run 20: -28.1 ps and -46.6 ps), 32,583 cells
-and 52.9% utilization, with no overflow (`reset_rebuild_4`). Its detailed
-route, route repair and the top's sign-off run had not ended at this
-commit. The kit update has not been run to its end on the current RTL.
+and 52.9% utilization, with no overflow. Routed with 0 markers and
+finished on the routed lane's views, it reads setup -82.43 ps (TNS
+-1,262.3 ps, 55 endpoints), 13 hold and 529 slew violations in the flow's
+final report (top run 20: -96.25 ps, 49 hold, 507 slew), before its clock
+step and route repair. The worst path has 84 ps of skew against it from
+the store bank's gated data clock, and the routed clock step finds two slow
+nets behind the store's clock gates and none in the free-running tree
+(`reset_rebuild_4`). The route repair and the top's sign-off run had not
+ended at this commit. The kit update has not been run to its end on the
+current RTL.
 
 The layout figures in the table below come from lane run 19 and top run
 18, on the RTL of commit 5de6354, before the reset changes. They show
