@@ -39,8 +39,8 @@ last drives the wire to the lane's pin.
 
 A first trial moved the buffers of the gated trees as well (35 buffers).
 The dispatcher's gated registers then landed 60 to 90 ps behind the mean,
-because the moved buffers lengthened the clock gates' own outputs, and the
-stage added eight late-branch copies::
+and the stage added eight late-branch copies. Which of the 19 moves in
+gated trees made them late was not isolated::
 
    slow: top flops 448.0 to 675.6, mean 611.0 ps, 230 beyond 30 ps of the mean
    wns max -105.65
@@ -152,9 +152,8 @@ which the tree stage's rule leaves alone::
    clock leaves: 0 leaves over 60 ps
 
 Both moved buffers are fed from another buffer, not from the gate itself.
-The tree stage's rule can take such buffers in gated trees as well and
-leave alone only the first buffer below each gate, whose move lengthened
-the gate's own output in the first trial of section 2.
+A rule for gated trees in the tree stage needs its own trial first, since
+the first trial of section 2 made the dispatcher's gated registers late.
 
 6. Not run
 ==========

@@ -104,9 +104,9 @@ proc mean_arrival_of {pins} {
 # than CLOCK_CENTRE_OFFSET (um) from their centre moves to it, with the
 # dummy loads on its net, the deepest first, so that a parent sees its
 # children where they end up. The wire then lies on the parent's BUFx24.
-# Trees behind a clock gate keep the builder's places: moved there, the
-# buffers below the dispatcher's gates left the gates' own outputs longer,
-# and those registers landed 60 to 90 ps behind the mean (top run 21).
+# Trees behind a clock gate keep the builder's places: with their buffers
+# moved as well, the dispatcher's gated registers landed 60 to 90 ps
+# behind the mean (top run 21).
 proc tree_depth {net} {
   expr {[llength [tree_path $net]] - 1}
 }
