@@ -86,7 +86,7 @@ whose records are in `runs/`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| lane setup / hold, sign-off, all modes and corners | WNS 0 | +8.1 ps / +6.8 ps | `signoff run`, lane run 19 after its route repair and swap round (`build_signoff_2`), and the same in lane run 20 on the current RTL (`reset_rebuild_2`); run 18: +8.0 / +7.7 ps |
+| lane setup / hold, sign-off, all modes and corners | WNS 0 | +8.1 ps / +6.8 ps | `signoff run`, lane run 19 after its route repair and swap round (`build_signoff_2`), and the same in lane runs 20 and 21 on the current RTL (`reset_rebuild_2`, `reset_rebuild_4`); run 18: +8.0 / +7.7 ps |
 | lane signal / clock slew | 320 ps / 60 ps at typical | pass / pass (58.7 ps) | `signoff run`, lane run 19 |
 | lane setup / hold at global route, fitted wire RC | (guide) | -60.4 ps (clock gate enable) / +9.0 ps | lane run 17 (`lane_route_9`); run 16: -87.4 ps / -50.8 ps |
 | lane setup / hold, routed, final report | (guide) | -32.2 ps (26 endpoints) / -1.0 ps | lane run 17 (`lane_route_10`) |
