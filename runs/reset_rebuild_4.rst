@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Top run 21: branch buffers at their loads before route
-=====================================================
+======================================================
 
 This record continues ``reset_rebuild_3``. The build folder survived, so
 lane run 21 went on from its routed database before the repair, and the
