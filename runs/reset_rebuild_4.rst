@@ -160,9 +160,11 @@ the first trial of section 2 made the dispatcher's gated registers late.
 
 The clock step's apply route, the top's route repair, its sign-off run,
 the flat timing check and the kit update on both levels had not ended when
-this record was made. The lane's kit update was in the route of its first
-round, whose repair on the frozen wires read -36.0 ps before and +6.2 ps
-after, as on lane run 19 (``kit_update_2``).
+this record was made. The lane's kit update was started on lane run 21
+(``make lane-kit-update``, 8 threads). Its first round's repair on the
+frozen wires read -36.0 ps before and +6.2 ps after, as on lane run 19
+(``kit_update_2``), and the route of its changed nets was stopped after
+40 minutes, because it could not end within the working session.
 
 .. image:: reset_rebuild_4_top.png
    :width: 400
