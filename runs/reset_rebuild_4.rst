@@ -158,7 +158,9 @@ the first trial of section 2 made the dispatcher's gated registers late.
 6. Not run
 ==========
 
-The clock step's apply route, the top's route repair, its sign-off run,
+The clock step's apply route (stopped in its second pass at the end of the
+working session; ``5_route.pre_leaves.odb`` holds the routed database before
+it), the top's route repair, its sign-off run,
 the flat timing check and the kit update on both levels had not ended when
 this record was made. The lane's kit update was started on lane run 21
 (``make lane-kit-update``, 8 threads). Its first round's repair on the
