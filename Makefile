@@ -250,18 +250,27 @@ signoff-build-cluster:
 
 # The top's final stage runs alone on its routed database, because the
 # flow's own finish target sees the routed lane's views as newer and lays
-# the whole top out again from synthesis. Slow clock nets are mended
-# before the route repair, so that the repair times the tree as it stays.
+# the whole top out again from synthesis. Slow clock nets are mended in the
+# route repair's apply step when the mends are cell moves alone, so that
+# the top is routed again once; other mends are routed and extracted first.
 signoff-cluster-repair:
 	$(MAKE) --no-print-directory -j1 cluster-redo-final CLUSTER_CORES=$(SIGNOFF_CLUSTER_CORES)
 	signoff run signoff/rxe_cluster.toml --only parasitics -j $(SIGNOFF_CLUSTER_CORES) \
 	  --out $(SIGNOFF_WORK)/rxe_cluster.leaves
-	$(MAKE) --no-print-directory -j1 cluster-clock-leaves \
+	$(MAKE) --no-print-directory -j1 cluster-clock-leaves-changes \
 	  CLUSTER_CORES=$(SIGNOFF_CLUSTER_CORES) CLUSTER_LEAF_SPEF_DIR=$(SIGNOFF_WORK)/rxe_cluster.leaves/parasitics
-	signoff run signoff/rxe_cluster.toml --only parasitics -j $(SIGNOFF_CLUSTER_CORES) \
-	  --out $(SIGNOFF_WORK)/rxe_cluster.repair
-	$(MAKE) --no-print-directory -j1 cluster-route-repair cluster-redo-gds \
-	  CLUSTER_CORES=$(SIGNOFF_CLUSTER_CORES) CLUSTER_REPAIR_SPEF_DIR=$(SIGNOFF_WORK)/rxe_cluster.repair/parasitics
+	if $(CLOCK_LEAF_MOVES_ONLY); then \
+	  $(MAKE) --no-print-directory -j1 cluster-route-repair CLUSTER_CORES=$(SIGNOFF_CLUSTER_CORES) \
+	    CLUSTER_REPAIR_SPEF_DIR=$(SIGNOFF_WORK)/rxe_cluster.leaves/parasitics \
+	    CLUSTER_REPAIR_FIRST_CHANGES=$(CLOCK_LEAF_CHANGES) || exit 1; \
+	else \
+	  $(MAKE) --no-print-directory -j1 cluster-clock-leaves-apply CLUSTER_CORES=$(SIGNOFF_CLUSTER_CORES) || exit 1; \
+	  signoff run signoff/rxe_cluster.toml --only parasitics -j $(SIGNOFF_CLUSTER_CORES) \
+	    --out $(SIGNOFF_WORK)/rxe_cluster.repair || exit 1; \
+	  $(MAKE) --no-print-directory -j1 cluster-route-repair CLUSTER_CORES=$(SIGNOFF_CLUSTER_CORES) \
+	    CLUSTER_REPAIR_SPEF_DIR=$(SIGNOFF_WORK)/rxe_cluster.repair/parasitics || exit 1; \
+	fi
+	$(MAKE) --no-print-directory -j1 cluster-redo-gds CLUSTER_CORES=$(SIGNOFF_CLUSTER_CORES)
 
 # The lane's whole run is made during the top's repair, and its verdict is
 # kept in a file, because the top's run reads the lane's report.

@@ -71,6 +71,38 @@ foreach inst [$block getInsts] {
   }
 }
 
+# REPAIR_FIRST_CHANGES names a change script of cell moves (the clock leaf
+# step's), which is made here ahead of the repair. Its moves then reach the
+# routed database in the same apply step as the repair's own changes, and
+# the moved cells' nets are estimated from placement during the repair.
+if {[env_var_exists_and_non_empty REPAIR_FIRST_CHANGES]} {
+  set first_moves 0
+  set first [open $::env(REPAIR_FIRST_CHANGES)]
+  foreach line [split [read $first] \n] {
+    if {[string trim $line] eq "" || [string match "#*" $line]} {
+      continue
+    }
+    if {[lindex $line 0] ne "eco_place" || [llength $line] != 6} {
+      error "eco: REPAIR_FIRST_CHANGES holds a line other than a cell move: $line"
+    }
+    lassign $line - name master x y orient
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: REPAIR_FIRST_CHANGES moves $name, which the database doesn't hold"
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      error "eco: REPAIR_FIRST_CHANGES gives $name the master $master; only moves are made here"
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr first_moves
+  }
+  close $first
+  puts "eco: $first_moves cells moved from $::env(REPAIR_FIRST_CHANGES)"
+  ::eco_report "after the moves of $::env(REPAIR_FIRST_CHANGES)"
+}
+
 # Moves the cell that now drives a load pin onto the load's location
 # A lane's pin is placed by its pin shape, since the lane's own location is
 # its corner (top run 18 put 29 delay cells there, up to 1.07 ns of slew).

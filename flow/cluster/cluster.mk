@@ -177,6 +177,8 @@ ROUTE_APPLY_ACCESS_NETS = $(CLUSTER_RESULTS)/5_6_route_apply.access_nets
 
 # A sign-off run's parasitics folder, read by the repair when given
 CLUSTER_REPAIR_SPEF_DIR ?=
+# A change script of cell moves made ahead of the repair, when given
+CLUSTER_REPAIR_FIRST_CHANGES ?=
 
 # The top is laid out in LVT and RVT. Its repair may also swap cells to
 # SLVT, so the repair and every later stage read the SLVT views as well.
@@ -186,7 +188,8 @@ CLUSTER_REPAIR_ORFS = $(CLUSTER_ORFS) ASAP7_USE_VT="LVT RVT SLVT" REPAIR_ADD_SLV
 cluster-route-repair:
 	cp $(CLUSTER_RESULTS)/5_route.odb $(CLUSTER_RESULTS)/5_route.pre_repair.odb
 	$(CLUSTER_REPAIR_ORFS) run RUN_SCRIPT=$(CLUSTER_ROOT)/eco/route_repair/route_repair.tcl \
-	  RUN_LOG_NAME_STEM=5_5_route_repair REPAIR_SPEF_DIR=$(CLUSTER_REPAIR_SPEF_DIR) HOLD_LEFTOVER_MARGIN=10 REPAIR_SWAP_MARGIN=40
+	  RUN_LOG_NAME_STEM=5_5_route_repair REPAIR_SPEF_DIR=$(CLUSTER_REPAIR_SPEF_DIR) HOLD_LEFTOVER_MARGIN=10 REPAIR_SWAP_MARGIN=40 \
+	  REPAIR_FIRST_CHANGES=$(CLUSTER_REPAIR_FIRST_CHANGES)
 	rm -f $(ROUTE_APPLY_ACCESS_NETS)
 	done=0; \
 	for attempt in 1 2 3; do \
@@ -215,13 +218,19 @@ CLUSTER_LEAF_SPEF_DIR ?=
 CLOCK_LEAF_SLEW       ?= 60
 CLOCK_LEAF_CHANGES     = $(CLUSTER_RESULTS)/5_7_clock_leaves.changes.tcl
 
-.PHONY: cluster-clock-leaves
-cluster-clock-leaves:
+.PHONY: cluster-clock-leaves cluster-clock-leaves-changes cluster-clock-leaves-apply
+cluster-clock-leaves: cluster-clock-leaves-changes
+	$(MAKE) --no-print-directory cluster-clock-leaves-apply
+
+cluster-clock-leaves-changes:
 	test -n "$(CLUSTER_LEAF_SPEF_DIR)"
 	rm -f $(CLOCK_LEAF_CHANGES)
 	$(CLUSTER_REPAIR_ORFS) run RUN_SCRIPT=$(CLUSTER_ROOT)/eco/clock_leaves/clock_leaves.tcl \
 	  RUN_LOG_NAME_STEM=5_7_clock_leaves CLOCK_LEAF_SPEF_DIR=$(CLUSTER_LEAF_SPEF_DIR) \
 	  CLOCK_LEAF_SLEW=$(CLOCK_LEAF_SLEW)
+	test -s $(CLOCK_LEAF_CHANGES)
+
+cluster-clock-leaves-apply:
 	test -s $(CLOCK_LEAF_CHANGES)
 	grep -q '^eco_' $(CLOCK_LEAF_CHANGES) || exit 0; \
 	cp $(CLUSTER_RESULTS)/5_route.odb $(CLUSTER_RESULTS)/5_route.pre_leaves.odb; \
@@ -236,3 +245,7 @@ cluster-clock-leaves:
 	  test $$(cat $(ROUTE_APPLY_ACCESS_NETS) 2>/dev/null | wc -l) -gt $$known || exit 1; \
 	done; \
 	exit 1
+
+# True when the clock leaf step's changes are cell moves alone, which the
+# route repair can then make in its own apply step (CLUSTER_REPAIR_FIRST_CHANGES)
+CLOCK_LEAF_MOVES_ONLY = grep -q '^eco_place ' $(CLOCK_LEAF_CHANGES) && ! grep '^eco_' $(CLOCK_LEAF_CHANGES) | grep -qv '^eco_place '
