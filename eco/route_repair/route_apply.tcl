@@ -264,10 +264,12 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # The router computes pin access again for cells beside a changed one, and
 # stopped on DRT-1231 at untouched scan pins there, whose own wires took the
-# only access points. Nets with a pin within one site and one row of a
-# changed cell lose their wires as well. Boxes are binned on a 5 um grid.
+# only access points. Nets with a pin within 1.2 um and one row of a
+# changed cell lose their wires as well. Top run 21's repair stopped on the
+# scan input of a flip-flop 1.06 um from a new hold cell in its row, which
+# a reach of one site missed. Boxes are binned on a 5 um grid.
 set site    [[lindex [$block getRows] 0] getSite]
-set reach_x [$site getWidth]
+set reach_x [expr {round(1.2 * [$block getDbUnitsPerMicron])}]
 set reach_y [$site getHeight]
 set bin     [expr {5 * [$block getDbUnitsPerMicron]}]
 set bins    {}
