@@ -90,6 +90,7 @@ was placed afresh after an RTL change, so its overflow is that placement's.
 .. _reset_rebuild_2: reset_rebuild_2.rst
 .. _reset_rebuild_3: reset_rebuild_3.rst
 .. _reset_rebuild_4: reset_rebuild_4.rst
+.. _reset_rebuild_5: reset_rebuild_5.rst
 
 The cluster runs are given in the table below. Runs 1 to 6 rest on lane
 views from a placed lane with an ideal clock, and run 7 on views from the
@@ -137,6 +138,7 @@ store's registered save requests.
    `reset_rebuild_3`_       detail route  -96.25    -248.8     --        0          0     --        --       --
    `reset_rebuild_4`_       global route  -0.0      -0.0       +20.0     0          --    4,041.0   32,583   52.9%
    `reset_rebuild_4`_       detail route  -82.43    -1,262.3   --        0          0     --        --       --
+   `reset_rebuild_5`_       GDS           -52.0     -337.1     -24.7     0          0     --        33,267   --
    ======================== ============= ========= ========== ========= ========== ===== ========= ======== ============
 
 .. _cluster_place_1.rst: cluster_place_1.rst
@@ -168,7 +170,9 @@ top run 19 finished again on the routed lane's views before its repair,
 setup from the flow's final report and hold from the repair's report on
 sign-off's parasitics. The rows ``reset_rebuild_3`` are lane run 21
 routed before its repair, and top run 20 at global route and routed,
-finished on the lane's views before the lane's repair.
+finished on the lane's views before the lane's repair. The row ``reset_rebuild_5``
+is top run 21 after its route repair, with the figures of its sign-off
+run and its cells without taps.
 
 The rows ``lane_route_4`` and ``cluster_route_1`` give the slack of their
 global route after repair and the detailed router's marker count after
