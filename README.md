@@ -8,10 +8,10 @@ at 850 MHz, 3.4 GB/s for the cluster, and a flow-context store keeps the
 state of 512 flows between packets. The kit is ASAP7 and the flow is
 OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-<img src="runs/reset_rebuild_3_top.png" alt="routed cluster top" width="400">
+<img src="runs/reset_rebuild_5_top.png" alt="routed cluster top" width="400">
 
-The picture is the routed cluster top, run 20 before its route repair
-(`reset_rebuild_3`): four lanes in a row along the south edge, the
+The picture is the routed cluster top, run 21 after its route repair
+(`reset_rebuild_5`): four lanes in a row along the south edge, the
 flow-context store macros at the centre of the band above them, and every
 signal pin on the north edge.
 
@@ -24,23 +24,26 @@ slew 58.7 ps, port skew 33.4 ps, IR drop 0.40% (2.80 mV), power 29.42 mW,
 43,111 cells, DRC 0, coverage 99.4% / 99.5% and mutants 100%
 (`reset_rebuild_4`). Lane run 20 gave the same figures (`reset_rebuild_2`).
 
-The top is not closed. In top runs 19 and 20 the tree builder left the
-branch buffer `clkbuf_3_5_0` 50 um from its 12 leaves, and its routed net
-put the merger's port registers behind the port reference: setup
--96.25 ps, 49 hold and 507 slew violations when routed (`reset_rebuild_3`).
-The tree stage now moves the branch buffers of the port-fed trees to the
-centre of their loads, and top run 21 reads setup -0.0 ps and hold
-+20.0 ps at global route (top run 20: -28.1 ps and -46.6 ps), 32,583 cells
-and 52.9% utilization, with no overflow. Routed with 0 markers and
-finished on the routed lane's views, it reads setup -82.43 ps (TNS
--1,262.3 ps, 55 endpoints), 13 hold and 529 slew violations in the flow's
-final report (top run 20: -96.25 ps, 49 hold, 507 slew), before its clock
-step and route repair. The worst path has 84 ps of skew against it from
-the store bank's gated data clock, and the routed clock step finds two slow
-nets behind the store's clock gates and none in the free-running tree
-(`reset_rebuild_4`). The route repair and the top's sign-off run had not
-ended at this commit. The kit update has not been run to its end on the
-current RTL.
+The top is not closed. Top run 21 moves the tree stage's branch buffers
+of the port-fed trees to the centre of their loads, and reads setup
+-0.0 ps and hold +20.0 ps at global route, 32,583 cells and 52.9%
+utilization, with no overflow (`reset_rebuild_4`). Routed with 0 markers
+and repaired once on sign-off's parasitics of the routed top, with the
+routed clock step's two buffer moves in the same apply route, its
+sign-off run reads setup -52.0 ps on 17 endpoints, hold -24.7 ps at FF on
+13 endpoints (the top's scan inputs into lane 3) and 146 slew pins, 103
+of them on one rerouted BUFx10 net (`reset_rebuild_5`,
+`build/signoff/rxe_cluster`). Before the repair the flow's final report
+read -82.43 ps, 13 hold and 529 slew violations. The worst setup path is
+the store's save word into bank 1's access register, whose gated capture
+clock arrives 82 ps before the launch clock. Flat timing reads -56.2 ps
+setup and -36.5 ps hold; the last buffer of each lane's clock trunk
+stands 55 to 96 um from the lane's clock pin, so lane 3's tree starts
+158 ps late behind a slow edge, which the lane's views do not show to
+the top. The kit update on lane run 21 read -160.57 ps after its first
+route, as on lane run 19, and its second round had not been routed at
+this commit. `rxe_lane_eco` and `rxe_cluster_eco` have not been signed
+off on the current RTL.
 
 The layout figures in the table below come from lane run 19 and top run
 18, on the RTL of commit 5de6354, before the reset changes. They show
@@ -185,6 +188,17 @@ These were found by tests, probes or reading, and are not yet fixed.
   trees fed from a clock port. A branch behind a clock gate whose routed
   wire comes out long is still mended only by the routed clock step, at
   the cost of another detailed route of the top.
+- The tree stage leaves the last buffer of each lane's clock trunk 55 to
+  96 um from the lane's clock pin (top run 21), so the pin sees a slow
+  edge that the lane's views, made with a sharp edge, do not show to the
+  top's sign-off. Only flat timing shows it (`reset_rebuild_5`).
+- The route repair's apply step routes again every net with a pin beside
+  a changed cell, high-fanout nets too. A BUFx10 net of 103 loads came out
+  with 422 ps of slew in top run 21, after the repair had judged it on its
+  extracted wires.
+- Cells that the clock step moves ahead of the route repair keep their
+  nets' extracted values during the repair, so the repair times the clock
+  tree as it was before the moves.
 - A whole build from an empty folder takes longer than a working session:
   the lane's repair routes every wire again from the guides (1 h 29 min to
   2 h 28 min), and the top's clock step and route repair each add a
