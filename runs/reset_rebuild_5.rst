@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Top run 21 repaired on the routed top, lane kit update
-=====================================================
+======================================================
 
 This record continues ``reset_rebuild_4``. The build folder survived, so
 top run 21 went on from its routed database (``5_route.pre_leaves.odb``,
@@ -9,7 +9,7 @@ update from its first round's change script. The RTL is that of commit
 74f844e.
 
 1. Clock leaf moves in the repair's apply step (commit bbc4ca7)
-==============================================================
+===============================================================
 
 The routed clock step's changes were two branch buffer moves behind the
 store's clock gates, with their dummy loads. Routed on their own, they
@@ -116,7 +116,54 @@ lane's views, made with a sharp edge at the pin, do not show to the
 top's sign-off. The next tree stage must put each lane's last trunk buffer
 beside its clock pin.
 
-5. Lane kit update on lane run 21
+5. Tree stage trial: the last trunk buffer at the lane's pin
+============================================================
+
+The tree stage now adds one more buffer to each lane's trunk chain, so the
+first stands at the hub and the last beside the lane's clock pin
+(``flow/cluster/post_cts.tcl``). A trial of the tree stage alone, on
+top run 21's placed database (2 threads, 14 min 40 s, in a folder of its
+own), gives on placement parasitics at the slow corner::
+
+   lane pin     top run 21   trial
+   u_lane0      188.9 ps     30.5 ps
+   u_lane1      114.0 ps     29.1 ps
+   u_lane2      138.2 ps     29.3 ps
+   u_lane3      199.8 ps     30.8 ps
+
+   [INFO FLW-0173] Balanced: lane pins at 290.3, 297.5, 302.5, 295.1 ps, lane flops at 621.9 ps, top flops at 608.5 ps.
+
+Top run 21's stage balanced the lane pins to 290.9 to 297.1 ps with lane
+flops at 616.5 ps. The top's own tree is unchanged (448.0 to 642.1 ps,
+10 flops beyond 30 ps of the mean). The trial was not taken to global
+route.
+
+6. Port skew at the core reset synchronizer
+===========================================
+
+The top's sign-off run fails its clock group on two port registers::
+
+   fail port_skew/func/SS/core_clk: 0.15165 ns (at most 0.0588), u_core_reset_sync.stage2$_DFF_PN0_/CLK at 0.4057, mean 0.5573; 2 of 226 port registers over
+
+Since the reset changes, the synchronized core reset and the register
+that holds the cluster one edge longer gate ``in_ready`` and
+``match_valid``, so both registers are port registers. The tree stage
+clocks them as early as the clock gates, because they also start the
+store's synchronous resets and the clock gate enables. On sign-off's slow
+parasitics of top run 21, their worst setup slack is small::
+
+   from core_rst_n_late:  u_registers.table_request_index[7]/D   3.44 (MET)
+   from u_core_reset_sync: u_registers.table_request_index[7]/D 16.66 (MET)
+   to in_ready and match_valid: 128.00 (MET) and more
+
+Clocked at the mean, 152 ps later, those paths would miss by about 148 ps.
+The port gating therefore needs a register of its own at the mean clock,
+such as a second reset synchronizer for the ports, which falls with the
+pin as the first does. Its release may differ by one edge from the
+internal reset, which the ports' own registers, held by the internal
+reset, make harmless. That is an RTL change and has not been made.
+
+7. Lane kit update on lane run 21
 =================================
 
 The first round's route of its changed nets (``make lane-kit-update-route``,
@@ -134,7 +181,7 @@ second round repaired on its own scaled extraction to +9.5 ps with 54 slew
 splits, again as on lane run 19 (``kit_update_3``). Its first apply
 attempt stopped on DRT-1231 at once, at pin access (``net11545``).
 
-6. Not run
+8. Not run
 ==========
 
 The second round's route and everything after it at the lane
@@ -142,7 +189,7 @@ The second round's route and everything after it at the lane
 and ``signoff/rxe_cluster_eco.toml`` did not run to their end in this
 working session. The top's sign-off run was started in full; its DRC and
 the checks that had not ended when this record was made are given in
-section 7 if they ended.
+the closing lines below if they ended.
 
 .. image:: reset_rebuild_5_top.png
    :width: 400

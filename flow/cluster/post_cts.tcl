@@ -359,10 +359,12 @@ foreach entry $::macro_clock_pins {
 # pin down the store channel to a hub above the lanes, and from there along
 # the lanes' top edge to each clock pin. A BUFx24 every 120 um of M5 gives
 # about 50 ps a stage, against 40 ps for every 60 um. Each lane's first
-# buffer stands at the hub and its last drives the wire to the pin, so that
-# the hub's own net stays short. With the first buffers out at the lanes,
-# the hub drove 185 um to four loads, and global route read up to 194 ps
-# of slew on it (top run 20).
+# buffer stands at the hub, so that the hub's own net stays short, and its
+# last beside the lane's clock pin. With the first buffers out at the
+# lanes, the hub drove 185 um to four loads, and global route read up to
+# 194 ps of slew on it (top run 20). With the last buffer one stage short
+# of the pin, 55 to 96 um of wire reached the pin, and lane 3's first
+# clock buffer took 158 ps in flat timing (top run 21).
 set core       [$block getCoreArea]
 set channel_x  [expr {([$core xMin] + [$core xMax]) / 2}]
 set port_box   [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
@@ -396,7 +398,7 @@ foreach lane $lanes {
   set y [expr {$lane_top + 4 * $micron}]
   set stages [expr {max(1, int(ceil(abs($pin_x - $x) / double($stage_length))))}]
   set step [expr {($pin_x - $x) / $stages}]
-  for {set stage 0} {$stage < $stages} {incr stage} {
+  for {set stage 0} {$stage <= $stages} {incr stage} {
     set net [add_clock_buffer clkbuf_${lane}_$stage $net [expr {$x + $stage * $step}] $y]
   }
   $clock_pin connect $net
