@@ -40,7 +40,14 @@ clock arrives 82 ps before the launch clock. Flat timing reads -56.2 ps
 setup and -36.5 ps hold; the last buffer of each lane's clock trunk
 stands 55 to 96 um from the lane's clock pin, so lane 3's tree starts
 158 ps late behind a slow edge, which the lane's views do not show to
-the top. The kit update on lane run 21 read -160.57 ps after its first
+the top. The tree stage now ends each lane's trunk in a buffer beside the
+pin, which in a trial on top run 21's placement brought the lane pins'
+slew from 114 to 200 ps down to 29 to 31 ps. Sign-off also fails port
+skew on the core reset synchronizer's two registers (152 ps against
+58.8 ps), which gate `in_ready` and `match_valid` since the reset changes
+and are clocked early for the register block's reset paths (+3.4 ps).
+The ports need a reset register of their own at the mean clock, an RTL
+change not yet made. The kit update on lane run 21 read -160.57 ps after its first
 route, as on lane run 19, and its second round had not been routed at
 this commit. `rxe_lane_eco` and `rxe_cluster_eco` have not been signed
 off on the current RTL.
