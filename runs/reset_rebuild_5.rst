@@ -100,6 +100,10 @@ func mode at the slow corner::
    lane_setup_wns       -49.5
    lane_hold_wns        -36.5
 
+At the fast corner, func hold reads -45.9 ps and shift hold -34.2 ps,
+from the top's ``scan_in[42]`` into lane 3's input buffer; shift at the
+slow corner passes.
+
 The worst paths through a lane pin start inside lane 3, whose clock pin
 is fed over a long wire. The last buffer of each lane's trunk chain does
 not stand at the lane's pin::

@@ -52,9 +52,10 @@ route, as on lane run 19, and its second round had not been routed at
 this commit. `rxe_lane_eco` and `rxe_cluster_eco` have not been signed
 off on the current RTL.
 
-The layout figures in the table below come from lane run 19 and top run
-18, on the RTL of commit 5de6354, before the reset changes. They show
-what the flow reached on that RTL and are not figures of the current one.
+Each row of the table below names the run that gave its figure. Rows of
+lane run 19 and top runs 13 to 18 are on the RTL of commit 5de6354, before
+the reset changes; lane run 21 gave the same lane figures on the current
+RTL.
 
 On that RTL, lane run 19 gives SIGNOFF PASS at `rxe_lane` (`make signoff-run-lane`,
 6 threads, 17 min 56 s, commit 94eeca7 for the lane's files): setup
@@ -109,19 +110,20 @@ whose records are in `runs/`.
 | lane utilization, start / routed | 54% / (figure) | 55.8% (lane run 15) / 60.4% (lane run 17) | `make check-floorplan`, `signoff run` |
 | lane SLVT share | at most 32% | 7.3% | lane run 17 (final report) |
 | lane cells, routed | about 24,000 planned | 42,943 | lane run 17 |
-| top setup / hold, sign-off, all modes and corners | WNS 0 | +13.4 ps / -1.4 ps (2 endpoints, FF); output setup passes | `signoff run --only parasitics,slack,clocks,electrical`, top run 18 after its second route repair (`top_route_repair_2`, `top18r2_timing`); first repair: -0.5 / -2.3 ps |
-| top setup / hold at global route, fitted wire RC | (guide) | -0.1 ps (1 endpoint) / +20.0 ps | top run 18 on RTL 6cb5ce5, laid out on the routed lane's views (`restore_register_1`); run 17: -112.9 ps / +5.1 ps |
-| top signal / clock slew | 320 ps / 60 ps at typical | 407 ps (65 pins, SS) / 56.4 ps (pass); capacitance passes | `top18r2_timing`, top run 18 after its second route repair and clock leaf step; first repair: 104 pins / 79.0 ps |
-| top global-route overflow | 0 | 0 | top runs 14 and 15 |
-| top setup / hold, routed, final report | (guide) | -86.8 ps / -51.1 ps | top run 14, flow's final report |
-| top detailed route | no marker | 0 in the router's count (63 min on 10 threads; the repair's apply 53 min on its third attempt) | top run 18; sign-off's routing check last run on top run 14 |
+| top setup / hold, sign-off, all modes and corners | WNS 0 | -52.0 ps (17 endpoints, SS) / -24.7 ps (13 endpoints, FF) | `signoff run`, top run 21 after its route repair, on lane run 21 (`reset_rebuild_5`); top run 18 on the RTL before the reset changes: +13.4 / -1.4 ps |
+| top setup / hold at global route, fitted wire RC | (guide) | -0.0 ps / +20.0 ps | top run 21 (`reset_rebuild_4`) |
+| top signal / clock slew | 320 ps / 60 ps at typical | 422 ps (146 pins, SS; 103 on one net) / pass; capacitance passes | `signoff run`, top run 21 after its route repair (`reset_rebuild_5`) |
+| top global-route overflow | 0 | 0 | top run 21 (`reset_rebuild_4`) |
+| top setup / hold, routed, final report | (guide) | -82.43 ps / 13 violations before the route repair, -56.17 ps / -18.5 ps after | top run 21, flow's final report (`reset_rebuild_4`, `reset_rebuild_5`) |
+| top detailed route | no marker | 0 (2 h 40 min on 6 threads; the repair's apply 1 h 42 min on its second attempt) | top run 21, router (`reset_rebuild_4`, `reset_rebuild_5`) |
 | top DRC / LVS | limits of `signoff/` | DRC: not run to its end (stopped after 2.5 h; run 11: 2 markers, M4.S.2) / LVS: pass | `signoff run`, top run 14 merged with lane run 17 before its repair |
 | top power, workload | (figure) | 142.7 mW | `signoff run`, top run 14 |
 | top static IR drop | 1.4% (top share of 2%) | 1.08% VDD, 1.13% VSS; with the lane's 0.40%, 1.53% in all | `signoff run`, top run 14 |
 | top outline | 183,200 to 184,200 um2 | 184,134 um2 (524.34 x 351.173 um), fixed in the flow | top run 13 floorplan |
 | top utilization, start | 52% | 52.9% | run `cluster_cts_9` |
-| top SLVT share | at most 32% | 0% | top runs 14 and 15, global route |
+| top SLVT share | at most 32% | 0.0% (0 of 33,267 cells) | `make check-targets`, top run 21 after its route repair |
 | top aspect ratio | about 1.5:1 | 1.49 | top run 13 floorplan |
+| top port skew, core_clk | 58.8 ps | 152 ps (2 of 226 port registers, the core reset synchronizer) | `signoff run`, top run 21 after its route repair (`reset_rebuild_5`) |
 | channels between lanes | at most 12 um | 10.8 um | `make check-targets` |
 | kit update, whole (bans and 1.12x M1-M7 capacitance) | ECO sign-off at unchanged limits | -94.4 ps before repair, -0.9 ps after the ECO repair (lane, global route) | run `lane_trial_update_1` |
 | kit update, 1.12x M1-M7 capacitance alone, routed lane | within the 30 ps update margin | -55.4 ps (-19.9 to -75.3 ps at SS), all on the lane freeze path; run 13: -75.0 ps | run `lane_trial_extraction_3`, lane run 15 |
@@ -136,7 +138,7 @@ whose records are in `runs/`.
 | 1,500-byte packets | about 0.3 bytes per cycle | 0.290 | bench `test=long_packets` |
 | mutants, all / control | 85% / 70% | cluster 29 of 30, 19 of 20; lane 30 of 30, 20 of 20; another draw (`--seed 2`): cluster 26 of 30, 20 of 20, lane 30 of 30, 19 of 20 | `signoff run --only mutants`, both levels and both draws, at commit 387fe37; cluster again at commits c06eb56, 2f58fd0, 6cb5ce5, ec24109 and 70ad022: 29 of 30, 19 of 20, survivors 19 and 90 as listed below |
 | coverage, lines / branches | 90% / 90% | lane 99.4% / 99.5%, cluster 99.8% / 99.6% | `signoff --only coverage`, at commit eddaf46; cluster the same at commits c06eb56, 2f58fd0, 6cb5ce5 and ec24109 |
-| flat timing across the hierarchy | WNS 0, both modes and corners | func slow -49.0 ps (26 endpoints); func fast (hold +2.5 ps), shift slow and shift fast (hold +6.8 ps) pass | `make check-flat-timing` on lane run 19 and top run 18 after its second route repair (`top_route_repair_2`) |
+| flat timing across the hierarchy | WNS 0, both modes and corners | func slow setup -56.2 ps (23 endpoints) and hold -36.5 ps; func fast hold -45.9 ps and shift fast hold -34.2 ps, both at lane 3's pins; shift slow passes | `make check-flat-timing` on lane run 21 and top run 21 after its route repair (`reset_rebuild_5`) |
 
 The SRAMs have typical views only, so every figure on a path through an
 SRAM is an estimate. The top's routed database was laid out on the lane's
