@@ -341,7 +341,9 @@ databases). It builds the
 lane to its clock tree, then routes the lane (8 threads) while the top is
 laid out on the lane's tree-stage views (6 threads), and finishes and
 repairs the top on the routed lane's views. Each level's route repair reads
-the parasitics of a `signoff run --only parasitics` on its routed database.
+the parasitics of a `signoff run --only parasitics` on its routed database. The top's routed
+clock step writes its buffer moves, which the route repair then makes in
+its own apply route, so the top is routed again once.
 It runs outside CI. A whole run has not been timed. The stages of lane run
 16 and top run 13, run in that arrangement beside other jobs, took 36
 minutes from synthesis to the lane's tree, 47 minutes for the lane's global
