@@ -192,8 +192,40 @@ The second round's route and everything after it at the lane
 (``lane-eco-views``, ``signoff/rxe_lane_eco.toml``), the top's kit update
 and ``signoff/rxe_cluster_eco.toml`` did not run to their end in this
 working session. The top's sign-off run was started in full; its DRC and
-the checks that had not ended when this record was made are given in
-the closing lines below if they ended.
+the checks that had not ended when this record was made are named below.
+
+The top's sign-off run (6 threads, beside the lane's second kit update
+route) had given these verdicts after 1 h 32 min::
+
+   PASS lock 2 of 2 items
+   PASS size 2 of 2 items
+   PASS design 14 of 14 items
+   PASS structure 7 of 7 items
+   PASS crossings 11 of 11 items
+   PASS equiv 6 of 6 items
+   PASS placement 4 of 4 items
+   PASS bench 16 of 16 items
+   PASS parasitics 3 of 3 items
+   OPEN electrical 7 of 13 items
+   OPEN slack 37 of 42 items
+   PASS corners 11 of 11 items
+   PASS grid 7 of 7 items
+   PASS coverage 3 of 3 items
+   PASS power 4 of 4 items
+   PASS lvs 7 of 7 items
+   PASS macros 15 of 15 items
+   FAIL clocks 13 of 16 items
+   PASS constrained 19 of 19 items
+   PASS exceptions 3 of 3 items
+   PASS sdc 21 of 21 items
+   PASS gatesim 24 of 24 items
+   PASS ir 2 of 2 items
+   PASS routing 6 of 6 items
+   PASS rtl 6 of 6 items
+   PASS mutants 2 of 2 items
+
+Its antenna and DRC checks had not ended, so the run gave no verdict
+in this working session.
 
 .. image:: reset_rebuild_5_top.png
    :width: 400

@@ -116,7 +116,7 @@ whose records are in `runs/`.
 | top global-route overflow | 0 | 0 | top run 21 (`reset_rebuild_4`) |
 | top setup / hold, routed, final report | (guide) | -82.43 ps / 13 violations before the route repair, -56.17 ps / -18.5 ps after | top run 21, flow's final report (`reset_rebuild_4`, `reset_rebuild_5`) |
 | top detailed route | no marker | 0 (2 h 40 min on 6 threads; the repair's apply 1 h 42 min on its second attempt) | top run 21, router (`reset_rebuild_4`, `reset_rebuild_5`) |
-| top DRC / LVS | limits of `signoff/` | DRC: not run to its end (stopped after 2.5 h; run 11: 2 markers, M4.S.2) / LVS: pass | `signoff run`, top run 14 merged with lane run 17 before its repair |
+| top DRC / LVS | limits of `signoff/` | DRC: not run to its end (top run 21's run had not ended it after 1 h 32 min; run 11: 2 markers, M4.S.2) / LVS: pass | `signoff run`, top run 21 after its route repair (`reset_rebuild_5`) |
 | top power, workload | (figure) | 142.7 mW | `signoff run`, top run 14 |
 | top static IR drop | 1.4% (top share of 2%) | 1.08% VDD, 1.13% VSS; with the lane's 0.40%, 1.53% in all | `signoff run`, top run 21 after its route repair (`reset_rebuild_5`); top run 14 gave the same |
 | top outline | 183,200 to 184,200 um2 | 184,134 um2 (524.34 x 351.173 um), fixed in the flow | top run 13 floorplan |
