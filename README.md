@@ -317,7 +317,7 @@ levels beside the lane flow through global placement, then the lane's
 floorplan and scan check and `signoff run --early` on the placed lane beside
 the lane's views, and last the cluster's synthesis with `signoff run
 --early` on its netlist. Each part has its own log and thread count, 15 in
-all. The CI run of the last landing took 1,718 s, and `.ci/run` at commit
+all. The CI run of the last landing took 1,888 s, and `.ci/run` at commit
 af2ff2d 1,951 s with an empty HOME beside a 6-thread layout run, over the
 20 minutes aimed at and within the hard limit; the lane's global placement
 sets the time.
